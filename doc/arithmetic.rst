@@ -61,8 +61,8 @@ Formats
 
 The error against floating point is set by the INT8 quantization of the
 inputs (half a step of s, that is s/2 on every input, and the weights'
-own rounding), by the 8-bit tables (relative error below 2^-9 for exp and
-below 2^-9 for the reciprocal), by the piecewise-linear sigmoid (absolute
+own rounding), by the 8-bit tables and the truncating shifts in front of them (relative
+error up to 0.24% for exp and 2^-9 for the reciprocal), by the piecewise-linear sigmoid (absolute
 error below 0.02), by the 1.4375 approximation of log2(e) (relative
 error of 0.36% in the exponent argument) and by the 2^-8 step of Q8.8,
 which limits small results. The BF16 output adds a relative error below
@@ -115,7 +115,8 @@ Dequantizer
 
 ``deq(acc, sw, s)``, with sw the row's weight scale and s the token scale:
 zero if either decodes as zero. Otherwise ``M = m_sw x m_s`` (16 bits),
-``E = e_sw + e_s - 254``, the 48-bit product ``P = acc x M``, negated if
+``E = e_sw + e_s - 254``, the 48-bit product ``P = acc x M`` (49 bits once
+the rounding term is added), negated if
 exactly one scale is negative, and ``n = 6 - E``. For n > 0 the result is
 ``(P + 2^(n-1)) >>> n`` (zero for n > 47). For n <= 0 it is ``P << -n``.
 Either way it is saturated to Q8.8. That is ``acc x sw x s`` in Q8.8,
@@ -128,7 +129,7 @@ Exponential
 65,536. Otherwise ``y = x + (x >>> 1) - (x >>> 4)`` (x times 1.4375, an
 approximation of log2(e)), ``n = y >>> 8`` and ``f = y & 255``. The result
 is ``(2 x T[f]) >> -n``, and zero where -n > 16. The table is
-``T[f] = round(32768 x 2^(f/256))``, so T[0] = 32,768 and T[255] = 65,447.
+``T[f] = round(32768 x 2^(f/256))``, so T[0] = 32,768 and T[255] = 65,359.
 
 Reciprocal
 ----------
@@ -163,6 +164,8 @@ HFRWKV (section 4.4). With ``a = |r|`` (17 bits):
      - (a << 6) + 32,768, that is 0.25 a + 0.5
 
 The result is f for r >= 0 and 65,536 - f for r < 0. Every step is exact.
+Note that the curve steps down by 224 at a = 608, where the two segments of
+the published approximation do not meet. It is used as published.
 
 Recurrence
 ----------
@@ -192,7 +195,8 @@ k-phase:
 v-phase:
 
 8. ``num = ea + ((e2 x v) >>> 12)``.
-9. The new aa is ``fa + ((f2 x v) >>> 12)``, saturated to 24 bits.
+9. The new aa is ``fa + ((f2 x v) >>> 12)``, with f2 after step 6,
+   saturated to 24 bits.
 10. ``y = (num x rc) >>> 26``, saturated to 16 bits.
 11. ``o = (y x sr) >>> 16``.
 

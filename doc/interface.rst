@@ -188,9 +188,11 @@ Channel beat ``c``, for input channel c = 0 to 2,047:
 The engine accepts a header only when no token-layer is in progress, that is
 after the previous token-layer's last output beat has been accepted (and at
 any time after reset). It then accepts the 2,048 channel beats at up to one
-per cycle, with no bubbles of its own. ``act_ready`` is low from the last
-channel beat of a token-layer until that token-layer's last output beat has
-been accepted, and while ``CONTROL.pause`` is set at a header boundary.
+per cycle, with no bubbles of its own. ``act_ready`` is low from the cycle
+after the last channel beat of a token-layer until that token-layer's last output beat has
+been accepted, and while ``CONTROL.pause`` is set at a header boundary. A
+``pause`` that takes effect in the very cycle a header is accepted delays
+channel beat 0 by one cycle, and the header then runs to completion.
 
 Weight stream
 -------------
@@ -227,9 +229,11 @@ within it input channel 4t + n lies in bits ``8n+7:8n`` of that field.
 
 The engine accepts weight beats whenever its buffer has room, including
 before the matching header and during the previous layer's tail. Parameter
-beats are taken at one every four cycles. Over a layer's last 256 weight
-beats the engine holds at most 8 beats in its buffer, so that the last beat
-is used within a fixed number of cycles of its acceptance.
+beats are taken at one every four cycles (``wgt_tready`` is high one cycle
+in four, and again one cycle later if no beat was taken). From weight beat
+12,030 of a layer on, the engine holds at most 5 beats between acceptance
+and use, so that the layer's last beat is used three cycles after its
+acceptance at full rate.
 
 Output stream
 -------------
@@ -250,8 +254,9 @@ access once and raises ``reg_ack``. For a read, ``reg_rdata`` is valid from
 the edge at which ``reg_ack`` rises until ``reg_ack`` falls. For a write,
 ``reg_rdata`` reads zero. The requester then drops ``reg_req``, and the
 engine drops ``reg_ack``. A new request may be raised once ``reg_ack`` has
-been seen low. An access takes about three ``clk`` cycles and three
-``reg_clk`` cycles each way.
+been seen low. At the planned clock ratio, ``reg_ack`` rises at the fourth
+to sixth ``reg_clk`` edge after the edge at which ``reg_req`` is first seen
+high, and falls about five edges after ``reg_req`` drops.
 
 Registers are 32 bits wide at byte addresses that are multiples of four. The
 whole 16-bit address is decoded. A read of an unmapped address returns zero
@@ -290,7 +295,7 @@ and a write to one is ignored. Both are acknowledged.
      - RO
      - 0
      - cycles from the acceptance of the last completed token-layer's
-       header to the acceptance of its last output beat
+       header to the acceptance of its last output beat, wrapping at 2^32
    * - ``0x0010``
      - ``LAYER_COUNT``
      - RO
@@ -300,7 +305,9 @@ and a write to one is ignored. Both are acknowledged.
      - ``WEIGHT_STALLS``
      - RO
      - 0
-     - cycles in which the projection waited for a weight beat, saturating
+     - cycles, between the start of a token-layer's projection and its
+       last weight beat, in which the projection could take a weight beat
+       and none was in the buffer, saturating
    * - ``0x0018``
      - ``OUTPUT_STALLS``
      - RO
@@ -333,10 +340,18 @@ The weight stream is checked against the layer's fixed length.
 
 - An early ``wgt_tlast`` (on beat n of the layer, n < 12,307, counting the
   parameter beats) sets ``tlast_early``. The layer's remaining parameters
-  and weights count as zero, and the next beat starts the next layer.
+  and weights count as zero, and the next beat starts the next layer. The
+  engine writes the missing parameter words and weight beats as zeros at
+  the pace of its buffer, and ``wgt_tready`` stays low until that is done,
+  which can take up to about 12,300 cycles.
 - A late ``wgt_tlast`` is seen when beat 12,307 arrives without it. That
-  sets ``tlast_late``, and every following beat up to and including the
-  next one with ``wgt_tlast`` is dropped.
+  beat is used as the layer's last, ``tlast_late`` is set, and every
+  following beat up to and including the next one with ``wgt_tlast`` is
+  accepted and dropped.
+
+An error found on a weight layer that runs ahead of its header is kept
+until that header arrives, and the token-layer then starts with its state
+write-back already stopped.
 - A header whose layer index is above 23 sets ``bad_layer``. The
   token-layer is computed as a sequence start (empty state) and writes no
   state.
@@ -356,7 +371,10 @@ Resets
 ``rst_n`` resets the core domain and ``reg_rst_n`` the register-port domain.
 Each is synchronized by two ``clk`` or ``reg_clk`` flip-flops, so it acts two
 to three cycles after its edge, and the logic behind it is reset
-synchronously. The contents of the 13 memories survive both resets.
+synchronously. The clocks must run during a reset. ``rst_n`` must stay low
+for at least two ``clk`` cycles, and ``reg_rst_n`` for at least two cycles
+of the slower of the two clocks, since it also resets the core side of the
+handshake. The contents of the 13 memories survive both resets.
 
 .. list-table::
    :header-rows: 1
@@ -377,9 +395,13 @@ synchronously. The contents of the 13 memories survive both resets.
        already answered is not repeated.
    * - ``reg_rst_n`` alone
      - ``reg_ack`` falls and stays low during reset, and a request raised
-       during it is ignored. A request must be raised afresh after the
-       reset ends. An access that the core had already performed is not
-       undone. The streams are not affected.
+       during it is ignored. A request that is still high from before the
+       reset is ignored until it has been dropped and raised again. A
+       request raised in the first cycle after the reset is taken. A
+       request not yet performed when the reset acts is dropped. An access
+       that the core had already performed is not undone, and its
+       acknowledge can still appear in the two to three cycles before the
+       reset acts. The streams are not affected.
    * - both
      - as both of the above
 
@@ -395,4 +417,7 @@ group n / 4. A chain's output changes after the edges of its group. Every
 memory's chip enable is held low while ``scan_en`` is high, so the
 memories keep their contents. ``scan_en`` may change only while ``clk`` is
 stopped low and no token-layer is in progress. In functional mode
-``scan_en`` is low and ``scan_group`` reads 0.
+``scan_en`` is low and ``scan_group`` reads 0. Shifting overwrites every
+scanned flip-flop, so ``rst_n`` must be applied after shift mode and before
+the next transfer. The memories keep their contents through shift and the
+reset, so a sequence may continue after it.

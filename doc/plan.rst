@@ -1,0 +1,450 @@
+wkv_engine specification
+========================
+
+wkv_engine is the time-mix (WKV) engine of an RWKV-style language-model
+accelerator that carries 32 copies of it. Each copy owns a 64-channel slice
+of a 2,048-wide, 24-layer model. For every token and layer it takes the
+activation broadcast, interpolates the receptance, key and value inputs,
+projects them with INT8 weights streamed from the shared buffer, runs the
+WKV recurrence on its 64 channels and sends the receptance-gated results
+out. It is one flat block in ASAP7, clocked at 900 MHz, with 13 SRAM
+macros and staggered-shift scan.
+
+The ports, stream formats, registers and error rules are given in the
+interface specification, and every arithmetic step in "Number formats and
+arithmetic" below.
+
+Main figures
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Item
+     - Value
+   * - core clock ``clk``
+     - 1,111 ps, setup at SS 0.63 V 100 C, hold at SS and FF
+   * - projection work per token-layer
+     - 3 matrices x 64 rows x 2,048 inputs = 393,216 INT8 MACs
+   * - projection array
+     - LANES = 8 lanes of 4 MACs, one 256-bit weight beat a cycle
+   * - projection time
+     - 3 x 8 passes of 512 cycles = 12,288 cycles
+   * - broadcast
+     - 1 header beat and 2,048 channel beats
+   * - token-layer time
+     - about 14,380 cycles, limit 14,400
+   * - tail, last weight beat to last output beat
+     - 32 cycles planned, limit 40
+
+LANES stays 8. With 7 lanes, ceil(64/7) = 10 groups make 30 passes and
+15,360 cycles, and with 6 lanes 16,896. Both miss the 14,400-cycle limit,
+so fewer lanes would only be chosen, with the miss listed, if the 8-lane
+design were far above its planned size. It is not (see "Size").
+
+Operation of one token-layer
+----------------------------
+
+A token-layer starts when the engine accepts a header. The 2,048 channel
+beats follow at one a cycle, and the token-shift unit turns each into three
+INT8 inputs that it packs, sixteen at a time, into the receptance, key and
+value input memories. The weight stream runs independently. Its 20
+parameter beats go to the parameter memory of the layer, and its weight
+beats fill a 256-beat buffer ahead of the projection.
+
+When the last input word is written the projection starts. For each group g
+of eight output channels (8g to 8g + 7) it runs a receptance pass, a key
+pass and a value pass of 512 cycles each. In every cycle the eight lanes
+take one weight beat, four INT8 weights each, and the same four INT8 inputs
+from the current input memory, and each lane accumulates the row 8g + i of
+the current matrix. At the end of a pass the eight sums are copied to
+result registers, so the next pass starts without a bubble.
+
+The dequantizer turns each pass's eight sums into Q8.8 values, in output
+order, and stores r and k in the results memory. During the value pass of
+group g the k-phase of the recurrence reads r, k and the group's state and
+prepares everything that does not depend on v, at most 32 cycles a channel.
+When the group's v values arrive, the v-phase finishes one channel a cycle.
+It forms the gated result and the new numerator, writes the state back and
+passes the result to the output unit, which packs four BF16 results into
+each 64-bit output beat.
+
+The token-layer ends when its 16th output beat is accepted. Only then is
+the next header accepted, so at most one token-layer is in progress.
+
+Token-layer timing
+------------------
+
+The header is accepted in cycle 0 and the 2,048 channel beats in cycles 1
+to 2,048. The token-shift pipeline (input register, seven stages and the
+memory write) writes the last input words in cycle 2,056. The projection
+takes its first weight beat in cycle 2,057, and the 24 passes then run back
+to back, so the last weight beat is taken in cycle 14,344. The last pass
+ends in cycle 14,351 and the last output beat is accepted in cycle 14,370,
+30 cycles inside the limit of 14,400. The workload run measures exactly
+14,370.
+
+The tail runs from the acceptance of the layer's last weight beat (cycle t)
+to the acceptance of its last output beat. It is counted below with
+``out_ready`` high. The planned 32 cycles come out as 29.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Step
+   * - t + 1
+     - the beat is in the ingress register and completes its pair, which
+       goes into its bank's write register
+   * - t + 2
+     - bank write, and the pair's first beat is taken from the write
+       register
+   * - t + 3
+     - bank read, and the last beat is taken
+   * - t + 4
+     - the 256-bit read word is registered
+   * - t + 5, t + 6
+     - the two half-beats reach the lane operand registers
+   * - t + 7
+     - products registered
+   * - t + 8
+     - four-way sum registered
+   * - t + 9
+     - accumulator and result registers loaded
+   * - t + 10
+     - ``pass_done`` of group 7's value pass
+   * - t + 10 to t + 17
+     - the dequantizer selects lanes 0 to 7 in turn (scales fetched in
+       advance)
+   * - t + 18
+     - product tree of acc x M for lane 7, with sign and rounding terms
+   * - t + 19
+     - 49-bit add, split at bit 25
+   * - t + 20
+     - upper half chosen, shift and saturation. v goes to the v-phase and
+       the results memory.
+   * - t + 21
+     - product trees for e2 x v and f2 x v + fa
+   * - t + 22
+     - e2 x v shifted, and the new aa added
+   * - t + 23
+     - product tree for num x rc, and the new aa saturated
+   * - t + 24
+     - add, keeping bits 48 to 26. The state word of channels 62 and 63 is
+       written in the next cycle.
+   * - t + 25
+     - y saturated, sign split off
+   * - t + 26
+     - product tree for abs(y) x sr
+   * - t + 27
+     - add gives abs(o)
+   * - t + 28
+     - BF16 conversion, the last beat is loaded into the port register
+   * - t + 29
+     - ``out_valid`` high and the beat accepted
+
+The fill cap fixes the first three cycles. A beat held longer in the buffer
+would add to them one for one, which is why the cap is the smallest that
+keeps full rate.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Function
+   * - ``wkv_token_shift``
+     - activation skid buffer, header decode, per-channel interpolation and
+       INT8 quantization, packing and writes to the three input memories
+   * - ``wkv_weight_buffer``
+     - weight-stream ingress, framing check, parameter writes, the four
+       weight banks and the fill cap
+   * - ``wkv_projection``, ``wkv_lane``
+     - input read register and its two broadcast copies, eight lanes of
+       four multiply-accumulates
+   * - ``wkv_dequant``
+     - serial conversion of pass results to Q8.8, results memory writes
+   * - ``wkv_recurrence``
+     - k-phase and v-phase of the WKV update, state memories, with
+       ``wkv_exp``, ``wkv_recip`` and ``wkv_sigmoid``
+   * - ``wkv_output``
+     - BF16 conversion, packing, output skid buffer
+   * - ``wkv_backend``
+     - the dequantizer, recurrence and output with their memories
+   * - ``wkv_sequencer``
+     - token-layer tracking, layer matching between the two streams, error
+       flags, projection start and pass boundaries
+   * - ``wkv_reg_port``, ``wkv_regs``
+     - register handshake across ``reg_clk`` and ``clk``, register file
+   * - ``wkv_clock``
+     - four root clock gates and the shift rotation counter
+   * - wrappers
+     - ``wkv_mem_256x128``, ``wkv_mem_64x256``, ``wkv_mem_128x64``,
+       ``wkv_mem_64x64``, ``wkv_clock_gate``, ``wkv_sync``,
+       ``wkv_reset_sync``
+
+Every unit is pipelined for 1,111 ps at the slow corner, with scan flops,
+5% OCV derates and 30 ps of uncertainty included. As a rule a stage holds
+one arithmetic operation of about 16 bits, one macro access or one long
+wire.
+
+Weight buffer
+~~~~~~~~~~~~~
+
+The four 64x256 banks are split by array half. Banks 0 and 1 hold the low
+128 bits of each beat (lanes 0 to 3) and banks 2 and 3 the high 128 bits
+(lanes 4 to 7). A bank word holds the half-beats of two consecutive beats,
+and pairs of beats alternate between the two banks of a pair. At full rate
+a bank therefore sees one write and one read in four cycles. Where a write
+and a read meet in one bank and cycle, the read goes first and the write
+waits in a two-entry skid. A read's whole 256-bit word is registered in the
+cycle after the read and both half-beats are used from that register,
+because a macro's read output is only valid in that cycle. The memory
+models drive X on the read output after any cycle that is not a read, so a
+design that relied on it would fail the bench.
+
+The buffer holds up to 256 beats, so the weight stream can run ahead while
+the broadcast is still arriving. Near a layer's end the fill is capped, so
+the last beat is used within a fixed, short time of its acceptance. The cap
+is set by the loop from acceptance to use. A beat taken at cycle t sits in
+the ingress register at t + 1, its pair is written to the bank at t + 2 (in
+the same cycle the projection may take the pair's first beat through the
+write register), and the bank is read at t + 3. The cap counts the beats
+held between acceptance and use, the one in the ingress register, one that
+may be accepted in the current cycle and the new one. At full rate that is
+2 + 1 + 1 + 1 = 5, so 5 is the smallest cap that keeps full rate, and it
+applies from weight beat 12,030, two beats before the last 256. A cap of 4
+would cost a fifth of the rate over the last 256 beats and push the
+token-layer past 14,400 cycles. Each beat above 5 adds a cycle to the
+tail.
+
+Where the plan speaks of a two-entry skid for writes that meet a read, the
+design uses one write register for each bank, holding one pair. A read has
+priority, and a pair then waits at most one cycle.
+
+Recurrence
+~~~~~~~~~~
+
+The k-phase uses one time-shared exponential unit, one reciprocal unit and
+one sigmoid unit, and needs 28 cycles a channel, less than half the 64 it
+has during a value pass. It can therefore catch up after a stall. Its
+results are held for one group. The plan's second set would never be used,
+because a group's state write-back must precede the next group's state read
+anyway, and dropping it saves about 1,500 flip-flops. If the v-phase falls
+behind (because ``out_ready`` is held low), the projection waits at its next
+pass boundary, so that the k-phase of the next group never overwrites
+results that are still needed. This is the only flow-control rule between
+the recurrence and the projection. In that case the v-phase reads v back
+from the results memory instead of taking it from the dequantizer.
+
+The state write-back of a group is allowed or stopped as a whole, by the
+framing state at the group's first state word. With an empty state no state
+word is read at all.
+
+A sequence start, or a header with a layer index above 23, marks the state
+empty. The k-phase then ignores the stored words and uses e1 = 0, e2 = 1,
+f1 = 0, f2 = 1 and p2 = k, so the output is sigma(r) x v and the new state
+is {v, 1, k}. No sentinel value of pp stands for the empty state.
+
+In a long sequence with little decay, bb grows by up to one a token. When
+the new bb would reach 16, the k-phase halves f1 and f2 and adds ln 2 to the
+new pp, which leaves the represented state unchanged. aa needs no test of
+its own, since aa / bb is a weighted mean of the v values.
+
+.. include:: arithmetic.rst
+   :start-line: 2
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 58
+
+   * - Instances
+     - Macro
+     - Organisation
+   * - 3 input (r, k, v)
+     - fakeram_256x128
+     - two halves of 128 words, alternating by layer order. Word
+       ``128h + c/16`` holds channels c to c + 15 of half h, channel c in
+       byte ``c mod 16``.
+   * - 4 weight banks
+     - fakeram7_64x256
+     - banks 0 and 1 low half-beats, 2 and 3 high half-beats. A word holds
+       the half-beats of two consecutive beats.
+   * - 2 parameters
+     - fakeregfile_128x64
+     - one macro for each layer-order half. Word ``4b + j`` holds bits
+       ``64j+63:64j`` of parameter beat b, so w of channel c is in word
+       ``c/4``, u in word ``16 + c/4`` and the scale of row R in word
+       ``32 + R/4``, each in field ``c mod 4`` or ``R mod 4``.
+   * - 1 results
+     - fakeregfile_64x64
+     - one word a channel, r in bits 15:0, k in 31:16 and v in 47:32,
+       written by mask
+   * - 3 state
+     - fakeram_256x128
+     - macro ``layer / 8``, word ``(layer mod 8) x 32 + channel / 2``, the
+       even channel in bits 63:0 and the odd one in 127:64. Within a
+       channel, aa in bits 63:40, bb in 39:16 and pp in 15:0.
+
+That is 13 macros, 16 macro clock pins and 15,447 um\ :sup:`2` of macro
+area. The state exactly fills its three macros (24 x 64 x 64 bits). Every
+macro has only a typical timing view (clock to output 218 ps, setup and
+hold 50 ps), so it carries a 10% derate and its timing figures are
+estimates. The pins of every macro lie on M4 along its left edge, read data
+at the bottom, write data in the middle and address and control at the top.
+While ``scan_en`` is high every chip enable is held low.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Mode
+     - Clocks
+   * - ``func``
+     - ``clk`` 1,111 ps. ``reg_clk`` 10 ns, asynchronous to ``clk``.
+   * - ``shift``
+     - ``clk`` 2,500 ps (the 400 MHz test clock on the core pin).
+       ``scan_clk0`` to ``scan_clk3`` generated at the four root gates,
+       period 10 ns, rising edges 2.5 ns apart (edges 1 2 9, 3 4 11,
+       5 6 13 and 7 8 15 of ``clk``). ``reg_clk`` 10 ns.
+
+Four root clock gates sit at the clock root, one for each scan group. In
+functional mode all four are open. While ``scan_en`` is high, a two-bit
+counter on the ungated clock opens exactly one gate for each test-clock
+edge. The first edge after ``scan_en`` rises pulses group 0, the next group
+1, and so on, and the counter is brought out as ``scan_group`` so that the
+chip's scan controller sees the phase at the boundary.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Group
+     - Contents
+   * - 0
+     - token-shift unit and the three input memories
+   * - 1
+     - lanes 0 to 3, weight banks 0 and 1, low half of the weight buffer
+   * - 2
+     - lanes 4 to 7, weight banks 2 and 3, high half of the weight buffer
+   * - 3
+     - dequantizer, recurrence, output, sequencer, register file, state,
+       results and parameter memories
+
+There are 16 chains, four in each group, and a chain never leaves its
+group, so every shift path launches and captures on the same group clock.
+No chain ends on a synchronizer, and the synchronizers, the reset
+synchronizers and the two counter flops are not scanned. Neither are the
+register-port flops on ``reg_clk``.
+
+Insertion delay is at most 350 ps and skew at most 80 ps in both modes,
+measured to every flop of the four groups and to all 16 macro clock pins.
+The plan is 300 ps of insertion: about 60 ps for the root gate, 180 ps of
+trunk and branches on M6 and M7 in LVT buffers, and 60 ps at the leaves.
+Only one gate level lies in any clock path. The macro clock pins are placed
+to arrive 20 to 40 ps before the registers that launch into them, inside
+the skew window. The macros need 50 ps of hold (55 ps derated), and this
+keeps hold repair at their 2,314 input pins near one buffer each.
+
+There are three SDC files. The sign-off modes ``func`` and ``shift`` hold
+``scan_en`` at 0 or 1 at its data loads (the scan flops' scan enables and
+the memories' chip-enable gating), never at the clock gates' enables. In
+OpenSTA a clock gate whose enable is held at 1 passes no rising edge, so a
+case analysis on the port would leave the gated registers untimed with a
+clean report. The flow's SDC leaves ``scan_en`` free, which also makes the
+flow repair shift hold.
+
+``rst_n`` resets the core domain and ``reg_rst_n`` the register-port domain,
+each through its own two-flop synchronizer, and everything behind them is
+reset synchronously. The core-side flops of the register handshake are
+reset by ``reg_rst_n`` (synchronized to ``clk``), not by ``rst_n``. A core
+reset alone therefore neither repeats nor loses a register access. The
+effect of each reset is given in the interface specification, section
+"Resets".
+
+Power grid and IR drop
+----------------------
+
+Signals use M1 to M7, and M8 and M9 carry power only. The grid has M1 and
+M2 rails in the rows, M5 and M6 straps over the core and across the
+macros' M4 supply pins, M7 straps, and M8 and M9 straps aligned under a bump
+array with a 50 um pitch for each rail. The IR analysis feeds each rail at
+its bump positions on M9, never over all the top straps, because a grid fed
+everywhere shows almost no drop.
+
+The static drop must stay within 3% of the supply on each rail at 1.25
+times the heavier of two workloads: the sustained projection run
+(``test=workload``) and full shift with half the scan flops toggling.
+Static drop scales with current, so the limit is 2.4% at each workload's
+own power. Our own check also scales the lighter mode's drop by the ratio of
+the two powers and holds that to 2.4%. The block's limit is the whole 3%
+only while no drop is budgeted to the chip above it. The chip's share must
+come out of it, since the drops add.
+
+SRAM power is taken as 1.5 mW for each 256x128 or 64x256 macro and 0.8 mW
+for each 1R1W macro at full access, and 0.05 mW when idle. All macros are
+idle in shift.
+
+Verification
+------------
+
+The reference model is a SystemVerilog package of functions
+(``wkv_model_pkg``) that follows "Number formats and arithmetic" bit for
+bit. The testbench ``wkv_engine_tb`` drives the ports as the interface
+specification states and compares every output beat and register read with
+the model, so every run is self-checking with no vector files. The macro
+models drive X on a read output after any cycle that is not a read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - Content
+   * - ``workload``
+     - sustained token-layers, weight stream never stalling, ``out_ready``
+       high. Prints ``FIGURE layer_cycles N`` and ``FIGURE tail_cycles N``
+       and gives the activity for the functional power figure.
+   * - ``stalls``
+     - random stalls on every valid/ready pair
+   * - ``extremes``
+     - sequence start with extreme u, k and w and the token after it, and
+       a long sequence with little decay in which bb is halved
+   * - ``reset_core``
+     - ``rst_n`` alone in mid-broadcast, mid-projection and mid-output, and
+       during register accesses, with a beat and an access in the first
+       cycle after it
+   * - ``reset_reg``
+     - ``reg_rst_n`` alone in every phase of the handshake, with an access
+       in the first cycle after it
+   * - ``regs``
+     - the register map at an awkward clock ratio
+   * - ``out_stall``
+     - ``out_ready`` low for more than one group, in mid-layer and at the
+       layer end
+   * - ``errors``
+     - early and late ``wgt_tlast`` and a bad layer index, each followed by
+       a clean layer
+   * - ``gaps``
+     - weight-stream gaps near the layer end and around the parameter beats
+   * - ``sequence``
+     - state carried over several tokens and layers
+
+``signoff`` runs these on the RTL and on both netlists, measures coverage
+and mutants, and makes the equivalence, crossing, timing, layout and deck
+checks. The project's own scripts cover what it does not: a scan shift
+simulation through every chain, a four-state simulation in which no control
+output is unknown after reset, and the targets of the floorplan, clock tree,
+threshold-voltage mix, hold buffers and scaled IR drop. The block is flat,
+so no timing across a hierarchy is needed.
