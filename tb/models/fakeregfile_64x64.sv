@@ -1,0 +1,41 @@
+// Simulation model of the kit's fakeregfile_64x64 register file with one read and one write port
+module fakeregfile_64x64 (
+  input  logic        rclk,
+  input  logic        ren_in,
+  input  logic [5:0]  raddr_in,
+  output logic [63:0] rdata_out,
+  input  logic        wclk,
+  input  logic        wen_in,
+  input  logic [5:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in
+);
+
+  logic [63:0] memory [64];
+
+  // Write
+  // The kit's views do not give the mask's polarity. We take 1 as write the bit.
+  always @(posedge wclk) begin
+    if (wen_in === 1'b1 && !$isunknown(waddr_in)) begin
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end else if (wen_in !== 1'b0) begin
+      for (int word = 0; word < 64; word++) begin
+        memory[word] <= 'x;
+      end
+    end
+  end
+
+  // Read
+  // Only a read leaves valid data on rdata_out. A read of the word that is
+  // written on the same edge returns X, which assumes rclk and wclk are one net.
+  always @(posedge rclk) begin
+    if (ren_in !== 1'b1 || $isunknown(raddr_in)) begin
+      rdata_out <= 'x;
+    end else if (wen_in !== 1'b0 && (waddr_in === raddr_in || $isunknown(waddr_in))) begin
+      rdata_out <= 'x;
+    end else begin
+      rdata_out <= memory[raddr_in];
+    end
+  end
+
+endmodule
