@@ -239,20 +239,23 @@ module wkv_token_shift (
   end
 
   // Stage 7: saturate and pack sixteen channels a word
-  logic [127:0] pack [3];
-
   for (genvar matrix = 0; matrix < 3; matrix++) begin : packing
     logic signed [12:0] quotient;
     logic [7:0]         quantized;
+    logic [127:0]       pack;
 
     assign quotient = level_6[matrix][22:10];
     assign quantized = (quotient > 13'sd127) ? 8'd127
                      : (quotient < -13'sd127) ? 8'h81
                      : quotient[7:0];
 
-    always_ff @(posedge datapath_clk) begin
-      if (stage_valid[6]) begin
-        pack[matrix][8 * channel[3:0] +: 8] <= quantized;
+    // Each byte lane is written under its own constant select. A variable
+    // part-select into an array element is read differently by Yosys.
+    for (genvar position = 0; position < 16; position++) begin : lanes
+      always_ff @(posedge datapath_clk) begin
+        if (stage_valid[6] & (channel[3:0] == 4'(position))) begin
+          pack[8 * position +: 8] <= quantized;
+        end
       end
     end
   end
@@ -290,7 +293,7 @@ module wkv_token_shift (
       .ce      (write_enable | input_read[matrix]),
       .we      (write_enable),
       .addr    (write_enable ? write_addr : input_read_addr),
-      .wdata   (pack[matrix]),
+      .wdata   (packing[matrix].pack),
       .rdata   (read_data[matrix])
     );
   end

@@ -200,8 +200,8 @@ module wkv_weight_buffer #(
   // cycle. It never waits longer, because a bank is read at most once in four
   // cycles and its next pair needs three cycles to arrive.
   logic [1:0]   slot;
-  logic [255:0] pair_lo [2];
-  logic [255:0] pair_hi [2];
+  logic [511:0] pair_lo;
+  logic [511:0] pair_hi;
   logic [1:0]   pair_full;
   logic [1:0]   pair_write;
   logic [1:0]   pair_want;
@@ -216,15 +216,19 @@ module wkv_weight_buffer #(
     end
   end
 
-  always_ff @(posedge clk_lo) begin
-    if (beat_in) begin
-      pair_lo[slot[1]][128 * slot[0] +: 128] <= fill_weight ? 128'd0 : in_lo;
+  // Half-beat slots, one constant select each. A variable part-select into
+  // an array element is read differently by Yosys.
+  for (genvar position = 0; position < 4; position++) begin : slots
+    always_ff @(posedge clk_lo) begin
+      if (beat_in & (slot == 2'(position))) begin
+        pair_lo[128 * position +: 128] <= fill_weight ? 128'd0 : in_lo;
+      end
     end
-  end
 
-  always_ff @(posedge clk_hi) begin
-    if (beat_in) begin
-      pair_hi[slot[1]][128 * slot[0] +: 128] <= fill_weight ? 128'd0 : in_hi;
+    always_ff @(posedge clk_hi) begin
+      if (beat_in & (slot == 2'(position))) begin
+        pair_hi[128 * position +: 128] <= fill_weight ? 128'd0 : in_hi;
+      end
     end
   end
 
@@ -335,7 +339,7 @@ module wkv_weight_buffer #(
       .ce      (bank_ce_lo[bank]),
       .we      (bank_we_lo[bank]),
       .addr    (bank_addr_lo[bank]),
-      .wdata   (pair_lo[bank]),
+      .wdata   (pair_lo[256 * bank +: 256]),
       .rdata   (bank_rdata_lo[bank])
     );
 
@@ -345,7 +349,7 @@ module wkv_weight_buffer #(
       .ce      (bank_ce_hi[bank]),
       .we      (bank_we_hi[bank]),
       .addr    (bank_addr_hi[bank]),
-      .wdata   (pair_hi[bank]),
+      .wdata   (pair_hi[256 * bank +: 256]),
       .rdata   (bank_rdata_hi[bank])
     );
   end
