@@ -1,0 +1,116 @@
+# Clock tree of wkv_engine, with setup and hold repair
+source flow/config.tcl
+open_stage $build/6_place.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reports $build/reports
+file mkdir $reports
+
+# Clock wires
+# The tree runs on M5 and above; the platform's clock estimate is nearly
+# three times M5's resistance.
+set_wire_rc -clock -layer M5
+
+# Root gates
+# They move next to the clk pin at the middle of the north edge, so the
+# ungated clock runs only a few microns before it is split four ways.
+set clock_pin [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
+set x [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2 - 6 * $dbu}]
+set y [expr {[[$block getCoreArea] yMax] - 3 * $dbu}]
+foreach group {0 1 2 3} {
+  set gate [$block findInst u_clock.root\\\[$group\\\].u_gate.u_cell]
+  $gate setLocation [expr {$x + 3 * $group * $dbu}] $y
+}
+detailed_placement
+
+# Macro clock pins
+# The tree builder puts macro clock pins on a tree of their own and clocks
+# them far from their registers. They are taken off before the tree and
+# hung after it on the net one buffer above the nearest register of their
+# own group, so each macro is clocked a buffer delay ahead of the registers
+# that launch into it, which keeps hold repair at its inputs small.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
+      lappend macro_clocks $iterm [clock_group $iterm]
+      $iterm disconnect
+    }
+  }
+}
+
+# Tree
+# LVT buffers, BUFx12f at the root of each group below its root gate
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_enable -repair_clock_nets
+
+# Macro clocks back on the tree
+array set registers_of {0 {} 1 {} 2 {} 3 {}}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    set iterm [$inst findITerm CLK]
+    lappend registers_of([clock_group $iterm]) $iterm
+  }
+}
+foreach {iterm group} $macro_clocks {
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_distance 1e30
+  foreach register $registers_of($group) {
+    lassign [$register getAvgXY] found rx ry
+    set distance [expr {abs($rx - $x) + abs($ry - $y)}]
+    if {$distance < $best_distance} {
+      set best $register
+      set best_distance $distance
+    }
+  }
+  set leaf [[$best getNet] getFirstOutput]
+  set net [$best getNet]
+  if {[string match BUF* [[[$leaf getInst] getMaster] getName]]} {
+    set net [[[$leaf getInst] findITerm A] getNet]
+  }
+  $iterm connect $net
+  puts [format "%s/%s on %s, %.1f um from %s" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$net getName] [expr {$best_distance / $dbu}] [[$best getInst] getName]]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+detailed_placement
+global_connect
+
+# Port budgets from the built tree
+# The constraints are read again so that at_mean_arrival counts from the
+# registers' mean clock arrival.
+set ::clock_tree_built 1
+read_sdc constraints/flow.sdc
+estimate_parasitics -placement
+
+report_clock_latency -scenes slow -digits 1
+report_clock_skew -setup -scenes slow -digits 1
+report_clock_skew -hold -scenes fast -digits 1
+
+# Setup and hold repair
+repair_timing -setup -skip_last_gasp
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_checks -path_delay max -scenes slow -group_path_count 40 -endpoint_path_count 1 \
+  -format end > $reports/cts_setup_endpoints.txt
+report_checks -path_delay min -scenes fast -group_path_count 40 -endpoint_path_count 1 \
+  -format end > $reports/cts_hold_endpoints.txt
+report_design_area
+report_cell_usage
+
+write_db $build/7_cts.odb
