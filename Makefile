@@ -24,34 +24,66 @@ cts: $(FLOW)/7_cts.odb
 $(LOGS):
 	mkdir -p $@
 
-$(FLOW)/1_synth.v: flow/synth.tcl $(CONFIG) design.json $(RTL) | $(LOGS)
+# Content stamps
+# A checkout gives every file a new date, so each stage depends on a stamp
+# that changes only when the content of its scripts and inputs does. The
+# previous stage's database is a plain dependency.
+STAMP = md5sum $(2) > $(1).new; if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+
+.PHONY: stamps
+stamps: | $(LOGS)
+	@$(call STAMP,$(FLOW)/1_synth.md5,flow/synth.tcl $(CONFIG) design.json $(RTL))
+	@$(call STAMP,$(FLOW)/2_floorplan.md5,flow/floorplan.tcl $(CONFIG))
+	@$(call STAMP,$(FLOW)/3_pdn.md5,flow/pdn.tcl $(CONFIG))
+	@$(call STAMP,$(FLOW)/4_global_place.md5,flow/global_place.tcl $(CONFIG) constraints/flow.sdc)
+	@$(call STAMP,$(FLOW)/5_scan.md5,flow/scan.tcl $(CONFIG))
+	@$(call STAMP,$(FLOW)/6_place.md5,flow/place.tcl $(CONFIG) constraints/flow.sdc)
+	@$(call STAMP,$(FLOW)/7_cts.md5,flow/cts.tcl $(CONFIG) constraints/flow.sdc)
+
+$(FLOW)/%.md5: stamps ;
+
+$(FLOW)/1_synth.v: $(FLOW)/1_synth.md5
 	$(YOSYS) -c flow/synth.tcl > $(LOGS)/1_synth.log 2>&1 || (tail -20 $(LOGS)/1_synth.log; exit 1)
 	grep -E "cells$$|Chip area" $(FLOW)/synth_stat.txt
 
-$(FLOW)/2_floorplan.odb: $(FLOW)/1_synth.v flow/floorplan.tcl $(CONFIG) | $(LOGS)
+$(FLOW)/2_floorplan.odb: $(FLOW)/1_synth.v $(FLOW)/2_floorplan.md5
 	$(OPENROAD) flow/floorplan.tcl > $(LOGS)/2_floorplan.log 2>&1 || (tail -20 $(LOGS)/2_floorplan.log; exit 1)
 
-$(FLOW)/3_pdn.odb: $(FLOW)/2_floorplan.odb flow/pdn.tcl $(CONFIG) | $(LOGS)
+$(FLOW)/3_pdn.odb: $(FLOW)/2_floorplan.odb $(FLOW)/3_pdn.md5
 	$(OPENROAD) flow/pdn.tcl > $(LOGS)/3_pdn.log 2>&1 || (tail -20 $(LOGS)/3_pdn.log; exit 1)
 
-$(FLOW)/4_global_place.odb: $(FLOW)/3_pdn.odb flow/global_place.tcl $(CONFIG) constraints/flow.sdc | $(LOGS)
+$(FLOW)/4_global_place.odb: $(FLOW)/3_pdn.odb $(FLOW)/4_global_place.md5
 	$(OPENROAD) flow/global_place.tcl > $(LOGS)/4_global_place.log 2>&1 || (tail -20 $(LOGS)/4_global_place.log; exit 1)
 
-$(FLOW)/5_scan.odb: $(FLOW)/4_global_place.odb flow/scan.tcl $(CONFIG) | $(LOGS)
+$(FLOW)/5_scan.odb: $(FLOW)/4_global_place.odb $(FLOW)/5_scan.md5
 	$(OPENROAD) flow/scan.tcl > $(LOGS)/5_scan.log 2>&1 || (tail -20 $(LOGS)/5_scan.log; exit 1)
 	grep -E "^(Group|Largest|Chain|Flops)" $(LOGS)/5_scan.log
 
-$(FLOW)/6_place.odb: $(FLOW)/5_scan.odb flow/place.tcl $(CONFIG) constraints/flow.sdc | $(LOGS)
+$(FLOW)/6_place.odb: $(FLOW)/5_scan.odb $(FLOW)/6_place.md5
 	$(OPENROAD) flow/place.tcl > $(LOGS)/6_place.log 2>&1 || (tail -20 $(LOGS)/6_place.log; exit 1)
 	grep -E "^(worst slack|tns|Design area)" $(LOGS)/6_place.log
 
-$(FLOW)/7_cts.odb: $(FLOW)/6_place.odb flow/cts.tcl $(CONFIG) constraints/flow.sdc | $(LOGS)
+$(FLOW)/7_cts.odb: $(FLOW)/6_place.odb $(FLOW)/7_cts.md5
 	$(OPENROAD) flow/cts.tcl > $(LOGS)/7_cts.log 2>&1 || (tail -20 $(LOGS)/7_cts.log; exit 1)
 	grep -E "^(worst slack|tns|Design area)" $(LOGS)/7_cts.log
 
-# CI: the flow through global placement and scan, held to its constraints
-# in every mode and to the floorplan and scan targets
-ci: check-flow check-floorplan
+# CI: the bench, coverage and mutants on the RTL, then the flow through
+# global placement and scan, held to its constraints in every mode, to the
+# floorplan and scan targets, and to signoff's early checks
+SIGNOFF := signoff run signoff/wkv_engine.toml -j 8
+
+.PHONY: ci ci-function early xcheck signoff
+
+ci: ci-function xcheck check-flow check-floorplan early
+
+ci-function:
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+
+xcheck:
+	bash scripts/xcheck.sh
+
+early: $(FLOW)/5_scan.odb
+	$(SIGNOFF) --early $(FLOW)/5_scan.odb --out build/signoff/ci-early
 
 check-flow: $(FLOW)/5_scan.odb
 	CHECK_DB=$(FLOW)/5_scan.odb CHECK_SDC=constraints/flow.sdc CHECK_SCAN_ENABLE=X $(OPENROAD) scripts/check_flow.tcl

@@ -52,12 +52,14 @@ set_output_delay {*}$outside -min 0 [get_ports {out_data[*] out_valid}]
 
 # Scan pins
 # They carry no data while scan_en is low. We hold them to the core period
-# with no outside budget, which is stricter than their shift budget.
-set_input_delay {*}$outside -max 0 [get_ports {scan_in[*]}]
+# with a nominal 100 ps outside budget, which leaves more of the cycle than
+# their 1.0 ns shift budget leaves of the 2.5 ns test clock, but keeps the
+# functional paths to scan_out and scan_group short.
+set_input_delay {*}$outside -max 100 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 100 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -max 0 [get_ports {scan_group[*]}]
+set_output_delay {*}$outside -max 100 [get_ports {scan_group[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_group[*]}]
 
 # Register port

@@ -18,8 +18,8 @@ sdc = ["constraints/shift.sdc"]
 
 # Budgets for the modes that the specification's port list leaves open. The
 # streams keep their functional budgets against the test clock in shift, and
-# the scan pins, which carry nothing while scan_en is low, get no outside
-# budget in func. scan_group, which the specification adds for the shift
+# the scan pins, which carry nothing while scan_en is low, get a nominal
+# 100 ps outside budget in func. scan_group, which the specification adds for the shift
 # phase, is held like the other scan pins.
 [[timing.port]]
 name = ["act_*"]
@@ -42,17 +42,17 @@ output_ns = [0.0, 0.500]
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 0.1]
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.1]
 
 [[timing.port]]
 name = ["scan_group*"]
 modes = ["func"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.1]
 
 [[timing.port]]
 name = ["scan_group*"]
