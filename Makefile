@@ -95,3 +95,9 @@ check-floorplan: $(FLOW)/5_scan.odb
 
 clean-flow:
 	rm -rf $(FLOW)
+
+# Full sign-off: the flow as far as it is built, then every check. The
+# stages after placement are not written yet, so the layout checks fail on
+# the missing final database (see signoff/pending).
+signoff: $(FLOW)/6_place.odb
+	signoff run signoff/wkv_engine.toml -j 8

@@ -1,5 +1,5 @@
 Number formats and arithmetic
-=============================
+-----------------------------
 
 Every result of the engine is defined here bit for bit. The reference model
 (``tb/wkv_model_pkg.sv``) follows this section, and the RTL must give the
@@ -10,7 +10,7 @@ infinity. "Saturate to N bits" clamps to the range of an N-bit signed
 number, or of an unsigned one where the format is unsigned.
 
 Formats
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -69,7 +69,7 @@ which limits small results. The BF16 output adds a relative error below
 2^-7 from rounding toward zero.
 
 BF16 decoding
--------------
+~~~~~~~~~~~~~
 
 A BF16 value has sign ``s``, exponent ``e`` (8 bits) and fraction ``f``
 (7 bits). An exponent of 0 decodes as zero. An exponent of 255 decodes as
@@ -86,7 +86,7 @@ e = 0, 65,536 if e >= 127, else ``m << (e - 118)`` for e >= 118 and
 ``m >> (118 - e)`` below.
 
 Token shift
------------
+~~~~~~~~~~~
 
 For each channel beat, with ``(mi, ei)`` the significand and exponent of
 ``inv_scale``:
@@ -105,13 +105,13 @@ X = 24,576, P = 8,192, D = 16,384, to_mix = 16,384, Y = 12,288 and
 q = 12, that is 16 x (0.5 + 0.25 x 1.0).
 
 Projection
-----------
+~~~~~~~~~~
 
 For row i of matrix m in group g, the accumulator is the exact sum
 ``acc = sum over c of W[m][8g+i][c] x q_m[c]``, for c = 0 to 2,047.
 
 Dequantizer
------------
+~~~~~~~~~~~
 
 ``deq(acc, sw, s)``, with sw the row's weight scale and s the token scale:
 zero if either decodes as zero. Otherwise ``M = m_sw x m_s`` (16 bits),
@@ -123,7 +123,7 @@ Either way it is saturated to Q8.8. That is ``acc x sw x s`` in Q8.8,
 rounded half up.
 
 Exponential
------------
+~~~~~~~~~~~
 
 ``exp(x)`` for an 18-bit argument x in Q10.8. If x >= 0 the result is
 65,536. Otherwise ``y = x + (x >>> 1) - (x >>> 4)`` (x times 1.4375, an
@@ -132,7 +132,7 @@ is ``(2 x T[f]) >> -n``, and zero where -n > 16. The table is
 ``T[f] = round(32768 x 2^(f/256))``, so T[0] = 32,768 and T[255] = 65,359.
 
 Reciprocal
-----------
+~~~~~~~~~~
 
 ``recip(d)`` for a 25-bit d in UQ5.20 gives UQ2.22. If d = 0 the result is
 2^24 - 1. Otherwise p is the position of the leading one, and ``i`` the
@@ -143,7 +143,7 @@ and R[255] = 32,800. The result is ``R[i] << (26 - p)``, saturated to 24 bits (p
 24, so the shift is never negative).
 
 Sigmoid
--------
+~~~~~~~
 
 ``sig(r)`` for r in Q8.8 gives UQ1.16, by the piecewise-linear curve of
 HFRWKV (section 4.4). With ``a = |r|`` (17 bits):
@@ -168,7 +168,7 @@ Note that the curve steps down by 224 at a = 608, where the two segments of
 the published approximation do not meet. It is used as published.
 
 Recurrence
-----------
+~~~~~~~~~~
 
 The state of a channel is aa (Q12.12), bb (UQ4.20) and pp (Q8.8). With r, k
 and v from the dequantizer and w and u from ``to_q88``:
@@ -202,14 +202,14 @@ v-phase:
 
 Halving keeps aa and bb in range in a long sequence with little decay,
 where bb grows by up to 1 a token and would pass 16 after 16 tokens. Since
-aa / bb is a weighted mean of the v values, |aa| stays below 16 x 128 and
+aa / bb is a weighted mean of the v values, the magnitude of aa stays below 16 x 128 and
 needs no second test.
 
 For an empty state the output is v x rc(1.0) x sig(r), and the new state is
 {v, 1.0, k}.
 
 BF16 encoding
--------------
+~~~~~~~~~~~~~
 
 ``o`` (Q8.8) becomes BF16 as follows. Zero gives ``16'h0000``. Otherwise the
 sign is that of o, ``a = |o|`` (at most 32,768), p is the position of its

@@ -348,13 +348,13 @@ The weight stream is checked against the layer's fixed length.
   beat is used as the layer's last, ``tlast_late`` is set, and every
   following beat up to and including the next one with ``wgt_tlast`` is
   accepted and dropped.
+- A header whose layer index is above 23 sets ``bad_layer``. The
+  token-layer is computed as a sequence start (empty state) and writes no
+  state.
 
 An error found on a weight layer that runs ahead of its header is kept
 until that header arrives, and the token-layer then starts with its state
 write-back already stopped.
-- A header whose layer index is above 23 sets ``bad_layer``. The
-  token-layer is computed as a sequence start (empty state) and writes no
-  state.
 
 A token-layer with a weight-stream error still produces all 16 output
 beats, computed from the weights as received (zeros after an early

@@ -41,7 +41,8 @@ Main figures
 LANES stays 8. With 7 lanes, ceil(64/7) = 10 groups make 30 passes and
 15,360 cycles, and with 6 lanes 16,896. Both miss the 14,400-cycle limit,
 so fewer lanes would only be chosen, with the miss listed, if the 8-lane
-design were far above its planned size. It is not (see "Size").
+design were far above its planned size. It is 29% above it, mostly outside
+the lanes (see "Size"), so LANES stays 8.
 
 Operation of one token-layer
 ----------------------------
@@ -257,7 +258,6 @@ new pp, which leaves the represented state unchanged. aa needs no test of
 its own, since aa / bb is a weighted mean of the v values.
 
 .. include:: arithmetic.rst
-   :start-line: 2
 
 Memories
 --------
@@ -372,6 +372,75 @@ reset by ``reg_rst_n`` (synchronized to ``clk``), not by ``rst_n``. A core
 reset alone therefore neither repeats nor loses a register access. The
 effect of each reset is given in the interface specification, section
 "Resets".
+
+Size
+----
+
+The first synthesis of the full design gave 68,895 cells, and the present
+RTL gives 62,654 (8,360 um2 of standard cells, 9,258 flip-flops), after
+the back end was rebuilt around Booth product trees. Placed, with scan
+flops and repair buffers but before the clock tree, the design holds 65,660
+cells besides 8,601 taps, about 29% above the planned 51,000. The first
+clock tree and its hold repair add about 6,000 more. The largest parts are
+the recurrence (3,305 flip-flops, most of them the per-channel values that
+the k-phase hands to the v-phase), the weight buffer (1,976) and the eight
+lanes (1,744). All are within the specification's ceiling of 102,000
+cells. LANES stays at 8, because with 6 or 7 lanes the token-layer would
+take 16,896 or 15,360 cycles against the limit of 14,400, and the lanes are
+not the main excess.
+
+Floorplan
+---------
+
+The core is sized from the synthesized cell area, with 6% added for scan,
+the clock tree, repair and hold buffers, at 52% utilization and 1.5:1 wide:
+(15,447 + 1.06 x 8,360) / 0.52 = 46,750 um2, that is 264.8 x 176.6 um.
+Scan alone turned out to add about 7% of cell area, so the placed design
+sits at 54% and the allowance is spent before the clock tree.
+
+The floorplan follows the data. The weight stream enters along the south
+edge, the activations in the west, the results leave in the east, and the
+register port, scan pins, resets and clock sit on the north edge with
+``clk`` at its middle.
+
+- **South band.** A standard-cell strip of 10 um along the south edge holds
+  the weight ingress. Above it the four banks form two mirrored pairs, each
+  facing a 20 um channel: the left bank of a pair is S and the right one FS,
+  so the read-data pins are at the top, toward the lanes, and the write
+  data run south past only the control pins. With N or FN banks about
+  1,024 nets would cross each channel. Pair A (banks 0 and 1) lies under
+  lanes 0 to 3, pair B under lanes 4 to 7, and bits 0 to 127 of the weight
+  pins enter under pair A and the rest under pair B. The two parameter
+  macros stand at the east end of the band, near the ingress and the
+  dequantizer.
+- **Centre.** The projection array lies north of the channels, lanes 0 to 3
+  over pair A and 4 to 7 over pair B. The input read register and its two
+  broadcast copies sit at the array's west end.
+- **North-west.** The three input macros stand in a row at the north edge,
+  12 um apart, turned FN so that their pins face east toward the array. An
+  18 um strip west of them holds the token-shift unit beside the
+  activation pins.
+- **North-east.** The three state macros stand in a row at the north edge
+  with their pins facing west. The recurrence fills the 24 um gap between
+  them and the results macro, whose pins face it. A 16 um strip at the east
+  edge holds the output packer.
+
+No macro is turned by 90 degrees, which would turn its M4 pins across the
+M4 direction. Rows stop 3 um beside and 2 um above and below each macro to
+keep its pins clear, and taps stand every 25 um, inside the kit's 30 um.
+The scan pins of each group sit on the north edge over that group's logic.
+
+Scan groups
+-----------
+
+Grouped by unit as the clocks above say, the groups hold 1,093, 2,026,
+1,694 and 4,374 scan flip-flops, a ratio of 4.0 between the largest and
+the smallest against the plan's 1.3. The recurrence alone holds 3,305, so
+no assignment of whole units can reach 1.3. Balancing needs the recurrence
+split over two group clocks and the dequantizer, output, registers and
+sequencer moved to group 0 (about 2,190, 2,026, 2,390 and 2,600). This is
+open. The 16 chains are stitched by location, four to a group, and each
+chain inverts at every stage because the scan flop's only output is QN.
 
 Power grid and IR drop
 ----------------------

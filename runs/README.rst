@@ -1,0 +1,86 @@
+Runs
+====
+
+Each row is one run of the flow. Timing is at the slow corner with the flow
+SDC, 5% OCV derates and 30 ps setup uncertainty. Before the clock tree the
+clocks are ideal. Runs 1 to 4 were made in a scratch copy while the RTL was
+changing. The records below give the causes and fixes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Source
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - 1
+     - first RTL
+     - detailed placement
+     - -792
+     - -1,428,000
+     - not timed
+     - 0.0998
+     - not routed
+     - 25,797
+   * - 2
+     - back end with product trees
+     - detailed placement
+     - -94
+     - -200
+     - not timed
+     - not recorded
+     - not routed
+     - not recorded
+   * - 3
+     - RTL before the constant-select fix
+     - detailed placement
+     - -100
+     - -1,150
+     - not timed
+     - not recorded
+     - not routed
+     - not recorded
+   * - 4
+     - RTL of 45b0987
+     - detailed placement
+     - -71
+     - -209
+     - not timed
+     - 0.099 (reported)
+     - not routed
+     - 25,074
+   * - 4 tree
+     - run 4
+     - clock tree
+     - -86
+     - not recorded
+     - +8.7
+     - not routed
+     - not routed
+     - not recorded
+   * - 5
+     - commit 7efec68
+     - detailed placement
+     - -6.8
+     - -10.8
+     - not timed
+     - 0.0995
+     - not routed
+     - 25,075
+
+Overflow is the global placer's final density overflow (0.0995 in run 5, where global placement ended at +21 ps). No run has reached
+global routing yet, so there is no routing overflow or DRC count.
+
+Records:
+
+- trial_placement.rst: runs 1 to 4, the scan-enable tree, the Yosys reading
+  of the RTL and the ``scan_group`` budget
+- trial_clock_tree.rst: the first clock tree
+- rtl_yosys_reading.rst: bench, coverage and mutants on the RTL
+- place.rst: run 5, the placement of the committed design, with its worst
+  paths and picture

@@ -1,0 +1,93 @@
+# lytham-wkv
+
+`wkv_engine` is the weighted key-value time-mix engine of an RWKV-style
+accelerator that carries 32 of them. Each engine owns a 64-channel slice of
+a 2,048-wide, 24-layer model: it interpolates the receptance, key and value
+inputs of every token and layer, projects them with INT8 weights streamed
+from the shared buffer on an 8-lane array of four multiply-accumulates, runs
+the WKV recurrence with all 24 layers' state in its own memories, and sends
+the receptance-gated results out in BF16. It is one flat block in ASAP7 at
+900 MHz with 13 SRAM macros and staggered-shift scan.
+
+![Placed wkv_engine](runs/place.png)
+
+The design is **not signed off**. The RTL, the reference model, the
+testbench and the flow through detailed placement are complete at full
+size. The clock tree, routing, GDS and the full sign-off run are open.
+
+## Targets and results
+
+Figures from commit 7efec68 (bench and flow) unless a row says
+otherwise. Timing at placement uses ideal clocks and estimated wires, so it
+is a trial figure, not a sign-off one.
+
+| Target | Specification | Measured | Run | Status |
+|---|---|---|---|---|
+| token-layer, weight stream never stalling | at most 14,400 cycles | 14,370 | bench `test=workload` | met |
+| tail, last weight beat to last output beat | at most 40 cycles | 29 | bench `test=workload` | met |
+| core clock at SS, 0.63 V, 100 C | 1,111 ps | WNS -6.8 ps at placement, TNS -10.8 ps | flow `6_place` | open (not routed) |
+| hold at FF, both modes | no violation | met after the first tree (+8.7 ps, flow estimate) | trial clock tree | open (not signed off) |
+| clock insertion, both modes | at most 350 ps | about 410 to 620 ps | trial clock tree | missed |
+| clock skew, both modes | at most 80 ps | about 130 to 190 ps | trial clock tree | missed |
+| SLVT share | at most 35% of cells | 0% | flow `6_place` | met |
+| hold buffers | under 10% of cell area | not measured yet (3,755 buffers in the trial tree) | trial clock tree | open |
+| aspect ratio | 1.5:1 | 1.50 (264.8 x 176.6 um core) | flow `2_floorplan` | met |
+| utilization | 52% | 53.4% placed | flow `6_place` | see note |
+| pin sides, macro orientation | as specified | as specified | `scripts/check_floorplan.tcl` | met |
+| scan | 16 chains in four groups | 16 chains, four per group | flow `5_scan` | met |
+| scan group balance (plan) | largest at most 1.3 times smallest | 4.0 | flow `5_scan` | missed |
+| signal layers | M1 to M7 | not routed yet | | open |
+| static IR drop, both modes | at most 3% at 1.25 times the heavier workload | not run yet | | open |
+| size | about 51,000 placed cells | 65,652 placed cells, taps aside | flow `6_place` | 29% over |
+
+The core was sized at 52% utilization with a 6% allowance for scan, the
+clock tree and repair. Scan alone took about 7%, so the placed design sits
+above 52%.
+
+What is closed: the specification (`doc/`), the bit-exact reference model,
+the RTL at LANES = 8, the self-checking testbench, coverage and mutants,
+the constraints of both modes, and the flow through placement with the
+trial timing target (WNS no worse than -56 ps) met. What is open is listed
+in `signoff/pending` and in `runs/`: the clock tree targets, routing, GDS,
+the hand-off views, IR drop, the full sign-off in both modes, the scan
+shift simulation through every chain, the hold-buffer script and the scan
+group balance.
+
+## Repository
+
+| Folder | Content |
+|---|---|
+| `doc/` | specification (`plan.rst`, `interface.rst`, `arithmetic.rst`) and the review table (`design_review.rst`) |
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | testbench `wkv_engine_tb`, reference model `wkv_model_pkg`, macro models |
+| `tests/` | the four-state reset check's bench |
+| `constraints/` | `func.sdc` and `shift.sdc` for sign-off, `flow.sdc` for the flow |
+| `flow/` | Yosys and OpenROAD scripts, one per stage |
+| `scripts/` | the project's own checks |
+| `signoff/` | sign-off configuration, the specification's limits and the pending list |
+| `runs/` | run table and records |
+
+## Tools
+
+The project needs the tools of the machine image: Yosys (with read_slang),
+OpenROAD, Verilator, Icarus Verilog, KLayout, the ASAP7 platform of
+OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`, and the `signoff`
+command, which is the project's sign-off. Only a `signoff` run that ends in
+SIGNOFF PASS counts as signed off.
+
+## Test
+
+The test command, which CI runs through `.ci/run`, is
+
+    make ci
+
+It runs `signoff` on the lock, design, bench, coverage and mutants, the
+four-state reset check, the flow through global placement and scan, the
+flow's constraint and floorplan checks, and `signoff`'s early checks on the
+placed database in both modes. It takes about 30 minutes on 8 cores, over
+the 20 minutes that CI aims at, mostly in synthesis and global placement.
+
+`make place` builds the flow to detailed placement in `build/flow`, and
+`make signoff` (open) will rebuild every result to GDS and run the full
+sign-off. A stage is rebuilt when the content of its scripts or inputs
+changes.
