@@ -492,8 +492,9 @@ models drive X on a read output after any cycle that is not a read.
        a long sequence with little decay in which bb is halved
    * - ``reset_core``
      - ``rst_n`` alone in mid-broadcast, mid-projection and mid-output, and
-       during register accesses, with a beat and an access in the first
-       cycle after it
+       during register accesses (among them a read performed before the
+       reset and acknowledged during it), with a beat and an access in the
+       first cycle after it
    * - ``reset_reg``
      - ``reg_rst_n`` alone in every phase of the handshake, with an access
        in the first cycle after it
@@ -508,7 +509,9 @@ models drive X on a read output after any cycle that is not a read.
    * - ``gaps``
      - weight-stream gaps near the layer end and around the parameter beats
    * - ``sequence``
-     - state carried over several tokens and layers
+     - state carried over several tokens and layers, and a directed pair
+       of token-layers on sparse weights (mix-factor decoding cases and
+       rounding boundaries of the v-phase products)
 
 ``signoff`` runs these on the RTL and on both netlists, measures coverage
 and mutants, and makes the equivalence, crossing, timing, layout and deck

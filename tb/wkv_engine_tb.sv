@@ -56,6 +56,7 @@ module wkv_engine_tb;
   localparam int PLAN_CARRY = 1;
   localparam int PLAN_EXTREME = 2;
   localparam int PLAN_REPEAT = 3;
+  localparam int PLAN_DIRECTED = 4;
 
   typedef struct packed {
     int kind;
@@ -502,6 +503,137 @@ module wkv_engine_tb;
     end
   endfunction
 
+  // Directed token pair on sparse weights
+  // Token and row scales of 2^-4 make each projection equal to its accumulator
+  // in Q8.8. Input channel 0 reads 127 and channel 1 reads 1, so two weights
+  // set a projection anywhere within about +-63. Each test channel follows one
+  // whose mix factors are 1.0, and its x lies far from x_prev.
+  localparam int DIRECTED_TESTS = 8;
+  localparam int DIRECTED_WEIGHT = 64;
+  localparam int DIRECTED_KEY = -180;
+  localparam logic [15:0] DIRECTED_SCALE = 16'h3D80;
+  localparam logic [15:0] DIRECTED_INV_SCALE = 16'h4180;
+
+  // Mix factors that read as zero or nearly so: tiny, negative or with exponent 0
+  localparam logic [15:0] DIRECTED_MIX [DIRECTED_TESTS] = '{16'h0080, 16'h3800, 16'h3AFF, 16'hBAFF, 16'h0001,
+                                                            16'h8001, 16'hBF80, 16'h8080};
+
+  int boundary_key [32];
+  int boundary_first [32];
+  int boundary_second [32];
+
+  function automatic void add_weight(input int matrix, input int row, input int channel, input int weight);
+    int beat;
+    beat = 1536 * (row / 8) + 512 * matrix + channel / 4;
+    gen_weights[beat][32 * (row % 8) + 8 * (channel % 4) +: 8] = 8'(weight);
+  endfunction
+
+  function automatic void set_projection(input int matrix, input int row, input int value);
+    int coarse;
+    coarse = (value + ((value < 0) ? -63 : 63)) / 127;
+    add_weight(matrix, row, 0, coarse);
+    add_weight(matrix, row, 1, value - 127 * coarse);
+  endfunction
+
+  // Channels 0 to 31 of the second token put e2 x v just below a multiple of
+  // 2^12 and num x rc just below a multiple of 2^26. The first token leaves
+  // pp = 0, bb = 1.0 and aa = 16 v, u is 0 and sig(r) is 1. A small error in
+  // either product then moves y, which stays below 1.0 and converts exactly.
+  function automatic void find_boundaries();
+    longint e2;
+    longint rc;
+    longint product;
+    longint scaled;
+    longint period;
+    longint y;
+    int argument;
+    int start_value;
+    bit found;
+
+    period = longint'(1) << 26;
+    for (int channel = 0; channel < 32; channel++) begin
+      argument = -(150 + 41 * channel);
+      found = 1'b0;
+      while (!found) begin
+        e2 = longint'(exp_q(18'(argument)));
+        rc = longint'(recip(25'((longint'(1) << 20) + (e2 << 4))));
+        start_value = (channel % 2 == 0) ? 64 + 29 * channel : -64 - 29 * channel;
+        for (int step = 0; step < 4096 && !found; step++) begin
+          product = longint'(start_value + step) * e2;
+          if ((product & 4095) >= 4088)
+            for (int first = -255; first <= 255 && !found; first++) begin
+              scaled = ((longint'(first) <<< 4) + (product >>> 12)) * rc;
+              y = scaled >>> 26;
+              if (y > -255 && y < 255 && (scaled & (period - 1)) >= period - rc) begin
+                found = 1'b1;
+                boundary_key[channel] = argument;
+                boundary_first[channel] = first;
+                boundary_second[channel] = start_value + step;
+              end
+            end
+        end
+        argument--;
+      end
+    end
+  endfunction
+
+  // Channels 32 to 63 of the second token read one test channel each, with a
+  // weight of 64 in the key row (32 to 47), value row (48 to 55) or
+  // receptance row (56 to 63). Their first token leaves aa = 0, bb = 1.0
+  // and pp = 0, so e2 is about 0.5 and sig(r) about 0.5 where they are tested.
+  function automatic void gen_directed(input bit start);
+    int test;
+    gen_scale = DIRECTED_SCALE;
+    gen_inv_scale = DIRECTED_INV_SCALE;
+
+    for (int c = 0; c < CHANNELS; c++)
+      gen_chan[c] = '0;
+    gen_chan[0] = {16'h3F80, 16'h3F80, 16'h3F80, 16'h0000, 16'h4100};
+    gen_chan[1] = {16'h3F80, 16'h3F80, 16'h3F80, 16'h0000, 16'h3D80};
+    for (int t = 0; t < DIRECTED_TESTS; t++) begin
+      gen_chan[2 * t + 2] = {16'h3F80, 16'h3F80, 16'h3F80, 16'h0000, 16'h4280};
+      gen_chan[2 * t + 3] = {DIRECTED_MIX[t], DIRECTED_MIX[t], DIRECTED_MIX[t], 16'h0000, 16'h4280};
+    end
+
+    for (int b = 0; b < PARAM_BEATS; b++)
+      gen_params[b] = '0;
+    for (int row = 0; row < 192; row++)
+      set_row_scale(row, DIRECTED_SCALE);
+
+    for (int b = 0; b < WEIGHT_BEATS; b++)
+      gen_weights[b] = '0;
+    if (start) begin
+      find_boundaries();
+      for (int channel = 0; channel < 64; channel++) begin
+        set_projection(0, channel, 2048);
+        set_projection(2, channel, (channel < 32) ? boundary_first[channel] : 0);
+      end
+    end else begin
+      for (int channel = 0; channel < 64; channel++) begin
+        test = 2 * (channel % DIRECTED_TESTS) + 3;
+        if (channel < 32) begin
+          set_projection(0, channel, 2048);
+          set_projection(1, channel, boundary_key[channel]);
+          set_projection(2, channel, boundary_second[channel]);
+        end else if (channel < 48) begin
+          set_projection(0, channel, 2048);
+          set_projection(1, channel, DIRECTED_KEY);
+          add_weight(1, channel, test, DIRECTED_WEIGHT);
+          set_projection(2, channel, 10240);
+        end else if (channel < 56) begin
+          set_projection(0, channel, 2048);
+          set_projection(1, channel, DIRECTED_KEY);
+          set_projection(2, channel, 2560);
+          add_weight(2, channel, test, DIRECTED_WEIGHT);
+        end else begin
+          add_weight(0, channel, test, DIRECTED_WEIGHT);
+          set_projection(1, channel, DIRECTED_KEY);
+          set_projection(2, channel, 2560);
+        end
+      end
+    end
+  endfunction
+
   // Submission: the model runs here, in header order, on what the engine will use
   function automatic logic [7:0] weight_gap_for(input int beat, input int tlast_beat);
     if (!placed_gaps)
@@ -580,6 +712,8 @@ module wkv_engine_tb;
     plan = plan_q.pop_front();
     if (plan.kind == PLAN_EXTREME)
       gen_extremes();
+    else if (plan.kind == PLAN_DIRECTED)
+      gen_directed(plan.start);
     else if (plan.kind != PLAN_REPEAT)
       gen_regular(plan.data_layer, plan.kind == PLAN_CARRY);
     if (plan.header_layer <= 23)
@@ -921,6 +1055,10 @@ module wkv_engine_tb;
     core_resetting = 1'b0;
     started = 1'b1;
     progress_cycle = cycle;
+
+    // flops start random, so stalls seen before the reset acted don't count
+    out_stall_cycles = 0;
+    weight_idle_cycles = 0;
   endtask
 
   task automatic core_reset_begin();
@@ -1023,6 +1161,8 @@ module wkv_engine_tb;
 
   task automatic run_reset_core();
     logic [31:0] data;
+    longint held_cycles;
+    bit answered;
     int seq_a;
     int seq_b;
     int seq_c;
@@ -1126,6 +1266,29 @@ module wkv_engine_tb;
     add_layer(PLAN_FRESH, 7, 7, 1'b1, LAYER_BEATS - 1, 1'b1, 1'b1);
     wait_completed(1);
     check_counters("clean layer after the resets");
+
+    // read performed before a core reset and acknowledged during it
+    // The reset clears LAYER_CYCLES between the access and the acknowledge,
+    // so the read must still return the value held at the access.
+    held_cycles = last_layer_cycles;
+    if (held_cycles == 0)
+      fail("bench: LAYER_CYCLES is zero before the read across a core reset");
+    reg_raise(1'b0, ADDR_LAYER_CYCLES, '0);
+    repeat (3)
+      @(negedge reg_clk);
+    core_reset_begin();
+    wait_cycles(40);
+    answered = (reg_ack === 1'b1);
+    core_reset_end();
+    reg_wait_ack(data);
+    reg_drop();
+    reg_wait_release();
+    if (!answered)
+      fail("bench: read of LAYER_CYCLES not acknowledged during the core reset, so its value could not be checked");
+    else if (data !== 32'(held_cycles))
+      fail($sformatf("LAYER_CYCLES read %0d when acknowledged during a core reset, expected %0d from its access",
+                     data, held_cycles));
+    reg_expect(ADDR_LAYER_CYCLES, 32'h0, "after the read across a core reset: LAYER_CYCLES");
 
     // both resets together, with an access in the first reg_clk cycle after
     reg_write_word(ADDR_CONTROL, CONTROL_PAUSE);
@@ -1535,15 +1698,19 @@ module wkv_engine_tb;
 
   task automatic run_sequence();
     int layers [3];
-    max_cycles = 150000;
+    max_cycles = 180000;
     layers = '{0, 9, 17};
     for (int token = 0; token < 3; token++)
       foreach (layers[i]) begin
         add_layer((token == 0) ? PLAN_FRESH : PLAN_CARRY, layers[i], layers[i], token == 0, LAYER_BEATS - 1, 1'b1,
                   1'b1);
       end
+
+    // directed pair on layer 22, mix factor decode and v-phase truncation boundaries
+    add_layer(PLAN_DIRECTED, 22, 22, 1'b1, LAYER_BEATS - 1, 1'b1, 1'b1);
+    add_layer(PLAN_DIRECTED, 22, 22, 1'b0, LAYER_BEATS - 1, 1'b1, 1'b1);
     power_on_reset();
-    wait_completed(9);
+    wait_completed(11);
     check_counters("sequence");
   endtask
 
