@@ -72,15 +72,18 @@ $(FLOW)/7_cts.odb: $(FLOW)/6_place.odb $(FLOW)/7_cts.md5
 # floorplan and scan targets, and to signoff's early checks
 SIGNOFF := signoff run signoff/wkv_engine.toml -j 8
 
-.PHONY: ci ci-function early xcheck signoff
+.PHONY: ci ci-function early xcheck scan-shift signoff
 
-ci: ci-function xcheck check-flow check-floorplan early
+ci: ci-function xcheck check-flow check-floorplan early scan-shift
 
 ci-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
 xcheck:
 	bash scripts/xcheck.sh
+
+scan-shift: $(FLOW)/5_scan.odb
+	bash scripts/scan_shift.sh $(FLOW)/5_scan.odb
 
 early: $(FLOW)/5_scan.odb
 	$(SIGNOFF) --early $(FLOW)/5_scan.odb --out build/signoff/ci-early

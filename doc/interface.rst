@@ -416,7 +416,9 @@ next edge will clock. Chain n (``scan_in[n]`` to ``scan_out[n]``) lies in
 group n / 4. A chain's output changes after the edges of its group. Every
 memory's chip enable is held low while ``scan_en`` is high, so the
 memories keep their contents. ``scan_en`` may change only while ``clk`` is
-stopped low and no token-layer is in progress. In functional mode
+stopped low and no token-layer is in progress, and after power-up it must
+be low for at least one ``clk`` edge before it first rises, since that edge
+clears the rotation. In functional mode
 ``scan_en`` is low and ``scan_group`` reads 0. Shifting overwrites every
 scanned flip-flop, so ``rst_n`` must be applied after shift mode and before
 the next transfer. The memories keep their contents through shift and the
