@@ -84,3 +84,4 @@ Records:
 - rtl_yosys_reading.rst: bench, coverage and mutants on the RTL
 - place.rst: run 5, the placement of the committed design, with its worst
   paths and picture
+- scan_shift.rst: the scan shift simulation on run 5's stitched database

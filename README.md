@@ -34,7 +34,7 @@ is a trial figure, not a sign-off one.
 | aspect ratio | 1.5:1 | 1.50 (264.8 x 176.6 um core) | flow `2_floorplan` | met |
 | utilization | 52% | 53.4% placed | flow `6_place` | see note |
 | pin sides, macro orientation | as specified | as specified | `scripts/check_floorplan.tcl` | met |
-| scan | 16 chains in four groups | 16 chains, four per group | flow `5_scan` | met |
+| scan | 16 chains in four groups | 16 chains, four per group, all shift correctly | flow `5_scan`, `scripts/scan_shift.sh` | met on the placed database |
 | scan group balance (plan) | largest at most 1.3 times smallest | 4.0 | flow `5_scan` | missed |
 | signal layers | M1 to M7 | not routed yet | | open |
 | static IR drop, both modes | at most 3% at 1.25 times the heavier workload | not run yet | | open |
@@ -45,13 +45,16 @@ clock tree and repair. Scan alone took about 7%, so the placed design sits
 above 52%.
 
 What is closed: the specification (`doc/`), the bit-exact reference model,
-the RTL at LANES = 8, the self-checking testbench, coverage and mutants,
-the constraints of both modes, and the flow through placement with the
-trial timing target (WNS no worse than -56 ps) met. What is open is listed
-in `signoff/pending` and in `runs/`: the clock tree targets, routing, GDS,
-the hand-off views, IR drop, the full sign-off in both modes, the scan
-shift simulation through every chain, the hold-buffer script and the scan
-group balance.
+the RTL at LANES = 8, the self-checking testbench (eleven runs, 24 s),
+coverage (99% of lines, 98% of branches) and mutants (28 of 30, 20 of 20
+in control logic), the four-state reset check, the constraints of both
+modes with `signoff`'s early checks passing on the placed database, the
+flow through placement with the trial timing target (WNS no worse than
+-56 ps) met, and the scan shift simulation through all 16 chains of the
+placed database. What is open is listed in `signoff/pending` and in
+`runs/`: the clock tree targets, routing, GDS, the hand-off views, IR drop,
+the full sign-off in both modes, the hold-buffer and insertion scripts and
+the scan group balance.
 
 ## Repository
 
