@@ -11,7 +11,7 @@ YOSYS := yosys
 
 export QT_QPA_PLATFORM := offscreen
 
-.PHONY: synth floorplan pdn global_place scan place cts ci check-flow check-floorplan clean-flow
+.PHONY: synth floorplan pdn global_place scan place cts route finish ci check-flow check-floorplan clean-flow
 
 synth: $(FLOW)/1_synth.v
 floorplan: $(FLOW)/2_floorplan.odb
@@ -20,6 +20,8 @@ global_place: $(FLOW)/4_global_place.odb
 scan: $(FLOW)/5_scan.odb
 place: $(FLOW)/6_place.odb
 cts: $(FLOW)/7_cts.odb
+route: $(FLOW)/8_route.odb
+finish: $(FLOW)/final.gds
 
 $(LOGS):
 	mkdir -p $@
@@ -39,6 +41,8 @@ stamps: | $(LOGS)
 	@$(call STAMP,$(FLOW)/5_scan.md5,flow/scan.tcl $(CONFIG))
 	@$(call STAMP,$(FLOW)/6_place.md5,flow/place.tcl $(CONFIG) constraints/flow.sdc)
 	@$(call STAMP,$(FLOW)/7_cts.md5,flow/cts.tcl $(CONFIG) constraints/flow.sdc)
+	@$(call STAMP,$(FLOW)/8_route.md5,flow/route.tcl $(CONFIG) constraints/flow.sdc)
+	@$(call STAMP,$(FLOW)/9_finish.md5,flow/finish.tcl $(CONFIG))
 
 $(FLOW)/%.md5: stamps ;
 
@@ -66,6 +70,14 @@ $(FLOW)/6_place.odb: $(FLOW)/5_scan.odb $(FLOW)/6_place.md5
 $(FLOW)/7_cts.odb: $(FLOW)/6_place.odb $(FLOW)/7_cts.md5
 	$(OPENROAD) flow/cts.tcl > $(LOGS)/7_cts.log 2>&1 || (tail -20 $(LOGS)/7_cts.log; exit 1)
 	grep -E "^(worst slack|tns|Design area)" $(LOGS)/7_cts.log
+
+$(FLOW)/8_route.odb: $(FLOW)/7_cts.odb $(FLOW)/8_route.md5
+	$(OPENROAD) flow/route.tcl > $(LOGS)/8_route.log 2>&1 || (tail -20 $(LOGS)/8_route.log; exit 1)
+	grep -E "^Total .* / |Number of violations|^(worst slack|tns)" $(LOGS)/8_route.log
+
+$(FLOW)/final.gds: $(FLOW)/8_route.odb $(FLOW)/9_finish.md5
+	$(OPENROAD) flow/finish.tcl > $(LOGS)/9_finish.log 2>&1 || (tail -20 $(LOGS)/9_finish.log; exit 1)
+	grep -E "ERROR|All LEF cells|No orphan" $(LOGS)/9_finish.log
 
 # CI: the bench, coverage and mutants on the RTL, then the flow through
 # global placement and scan, held to its constraints in every mode, to the
@@ -99,8 +111,9 @@ check-floorplan: $(FLOW)/5_scan.odb
 clean-flow:
 	rm -rf $(FLOW)
 
-# Full sign-off: the flow as far as it is built, then every check. The
-# stages after placement are not written yet, so the layout checks fail on
-# the missing final database (see signoff/pending).
-signoff: $(FLOW)/6_place.odb
+# Full sign-off: the flow to GDS, the project's own checks, then every
+# check of signoff. Detailed routing takes about an hour on 8 threads.
+signoff: $(FLOW)/final.gds
+	bash scripts/xcheck.sh
+	bash scripts/scan_shift.sh $(FLOW)/8_route.odb
 	signoff run signoff/wkv_engine.toml -j 8

@@ -12,8 +12,9 @@ file mkdir $reports
 set_wire_rc -clock -layer M5
 
 # Root gates
-# They move next to the clk pin at the middle of the north edge, so the
-# ungated clock runs only a few microns before it is split four ways.
+# They start next to the clk pin at the middle of the north edge. The tree
+# builder then moves each gate to the root of its own group's tree and
+# buffers the ungated clock out to the four of them.
 set clock_pin [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
 set x [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2 - 6 * $dbu}]
 set y [expr {[[$block getCoreArea] yMax] - 3 * $dbu}]
@@ -23,12 +24,37 @@ foreach group {0 1 2 3} {
 }
 detailed_placement
 
+# Clock gates
+# The root and unit gates are swapped from the ICGx1 of synthesis to the
+# LVT ICGx4, because an LVT ICGx2 still drove a root gate's branch with
+# 85 ps of slew at the slow corner.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+    $inst swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+  }
+}
+
+# Rotation counter
+# The tree builder balances the two counter flops on the ungated clock to the
+# gated groups with a chain of delay buffers. They launch only the root gates'
+# enables, so they are taken off the tree and hung on the clock port after it.
+set counter_clocks {}
+foreach inst [$block getInsts] {
+  if {[string match {u_clock.rotation_count*} [$inst getName]]} {
+    set iterm [$inst findITerm CLK]
+    lappend counter_clocks $iterm
+    $iterm disconnect
+  }
+}
+
 # Macro clock pins
 # The tree builder puts macro clock pins on a tree of their own and clocks
 # them far from their registers. They are taken off before the tree and
-# hung after it on the net one buffer above the nearest register of their
-# own group, so each macro is clocked a buffer delay ahead of the registers
-# that launch into it, which keeps hold repair at its inputs small.
+# hung after it, each through a buffer of its own, on the net two buffers
+# above the nearest register of their own group. A macro is then clocked
+# about a buffer delay ahead of the registers that launch into it, which
+# keeps hold repair at its inputs small. The buffer keeps the pin's 25 fF
+# off the branch, which slowed the branch's registers by up to 150 ps.
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -43,12 +69,30 @@ foreach inst [$block getInsts] {
 }
 
 # Tree
-# LVT buffers, BUFx12f at the root of each group below its root gate
+# LVT buffers, BUFx12f at the root of each group below its root gate.
+# Leaf clusters of up to 25 flops keep the largest group at five levels,
+# where the builder's own choice of 10 gave six.
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -sink_clustering_size 25 -sink_clustering_max_diameter 50 \
+  -repair_clock_nets
 
-# Macro clocks back on the tree
+# Counter back on the clock port
+set clock_net [[$block findBTerm clk] getNet]
+foreach iterm $counter_clocks {
+  $iterm connect $clock_net
+}
+
+# Clock port buffer
+# The port's driving cell would otherwise drive the wire to the tree's root
+# in the middle of the core.
+set clock_pin [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
+set x [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2.0 / $dbu}]
+set y [expr {[[$block getCoreArea] yMax] / double($dbu) - 2.0}]
+insert_buffer -net clk -buffer_cell BUFx12f_ASAP7_75t_L -location [list $x $y] \
+  -buffer_name clkbuf_port -net_name clk_port
+
+# Macro clocks back on the tree, each behind its own buffer
 array set registers_of {0 {} 1 {} 2 {} 3 {}}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -56,6 +100,7 @@ foreach inst [$block getInsts] {
     lappend registers_of([clock_group $iterm]) $iterm
   }
 }
+set macro_count 0
 foreach {iterm group} $macro_clocks {
   lassign [$iterm getAvgXY] found x y
   set best ""
@@ -68,12 +113,24 @@ foreach {iterm group} $macro_clocks {
       set best_distance $distance
     }
   }
-  set leaf [[$best getNet] getFirstOutput]
   set net [$best getNet]
-  if {[string match BUF* [[[$leaf getInst] getMaster] getName]]} {
-    set net [[[$leaf getInst] findITerm A] getNet]
+  foreach level {1 2} {
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
   }
-  $iterm connect $net
+  incr macro_count
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] clkbuf_macro_$macro_count]
+  set macro_net [odb::dbNet_create $block clknet_macro_$macro_count]
+  $macro_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $macro_net
+  $iterm connect $macro_net
+  lassign [$best getAvgXY] found rx ry
+  $buffer setLocation $rx $ry
+  $buffer setPlacementStatus PLACED
   puts [format "%s/%s on %s, %.1f um from %s" [[$iterm getInst] getName] \
     [[$iterm getMTerm] getName] [$net getName] [expr {$best_distance / $dbu}] [[$best getInst] getName]]
 }

@@ -63,6 +63,24 @@ changing. The records below give the causes and fixes.
      - not routed
      - not routed
      - not recorded
+   * - 4 tree 3
+     - run 4
+     - global route
+     - -12.8
+     - -24.9
+     - +10.0
+     - 0 (routing)
+     - not routed
+     - not recorded
+   * - 4 route
+     - run 4, first tree
+     - detailed route, stopped in its second pass
+     - -4.5 (global route)
+     - -16 (global route)
+     - +8.2 (global route)
+     - 0 (routing)
+     - 11,620 open violations
+     - not recorded
    * - 5
      - commit 7efec68
      - detailed placement
@@ -73,8 +91,10 @@ changing. The records below give the causes and fixes.
      - not routed
      - 25,075
 
-Overflow is the global placer's final density overflow (0.0995 in run 5, where global placement ended at +21 ps). No run has reached
-global routing yet, so there is no routing overflow or DRC count.
+Overflow is the global placer's final density overflow (0.0995 in run 5,
+where global placement ended at +21 ps), or the global router's where the
+row says so. No run has finished detailed routing, so there is no DRC
+count of a routed database.
 
 Records:
 
@@ -85,3 +105,5 @@ Records:
 - place.rst: run 5, the placement of the committed design, with its worst
   paths and picture
 - scan_shift.rst: the scan shift simulation on run 5's stitched database
+- clock_tree_route.rst: the reworked clock tree, global routing and the
+  unfinished detailed route

@@ -13,7 +13,8 @@ the receptance-gated results out in BF16. It is one flat block in ASAP7 at
 
 The design is **not signed off**. The RTL, the reference model, the
 testbench and the flow through detailed placement are complete at full
-size. The clock tree, routing, GDS and the full sign-off run are open.
+size. A reworked clock tree and global routing have run; detailed routing,
+GDS and the full sign-off run are open.
 
 ## Targets and results
 
@@ -26,17 +27,17 @@ is a trial figure, not a sign-off one.
 | token-layer, weight stream never stalling | at most 14,400 cycles | 14,370 | bench `test=workload` | met |
 | tail, last weight beat to last output beat | at most 40 cycles | 29 | bench `test=workload` | met |
 | core clock at SS, 0.63 V, 100 C | 1,111 ps | WNS -6.8 ps at placement, TNS -10.8 ps | flow `6_place` | open (not routed) |
-| hold at FF, both modes | no violation | met after the first tree (+8.7 ps, flow estimate) | trial clock tree | open (not signed off) |
-| clock insertion, both modes | at most 350 ps | about 410 to 620 ps | trial clock tree | missed |
-| clock skew, both modes | at most 80 ps | about 130 to 190 ps | trial clock tree | missed |
+| hold at FF, both modes | no violation | +10.0 ps on global routes after repair (func, flow estimate) | `runs/clock_tree_route.rst` | open (not signed off) |
+| clock insertion, both modes | at most 350 ps | 301 to 376 ps (mean of early and late), 416 ps late at SS | `runs/clock_tree_route.rst` | missed |
+| clock skew, both modes | at most 80 ps | about 75 ps spread of mean arrivals; 200 ps by `report_clock_skew` with derates | `runs/clock_tree_route.rst` | open |
 | SLVT share | at most 35% of cells | 0% | flow `6_place` | met |
-| hold buffers | under 10% of cell area | not measured yet (3,755 buffers in the trial tree) | trial clock tree | open |
+| hold buffers | under 10% of cell area | not measured by script yet (1,988 after the tree, 53 more on global routes) | `runs/clock_tree_route.rst` | open |
 | aspect ratio | 1.5:1 | 1.50 (264.8 x 176.6 um core) | flow `2_floorplan` | met |
 | utilization | 52% | 53.4% placed | flow `6_place` | see note |
 | pin sides, macro orientation | as specified | as specified | `scripts/check_floorplan.tcl` | met |
 | scan | 16 chains in four groups | 16 chains, four per group, all shift correctly | flow `5_scan`, `scripts/scan_shift.sh` | met on the placed database |
 | scan group balance (plan) | largest at most 1.3 times smallest | 4.0 | flow `5_scan` | missed |
-| signal layers | M1 to M7 | not routed yet | | open |
+| signal layers | M1 to M7 | global routing on M2 to M7 with no overflow; detailed routing unfinished | `runs/clock_tree_route.rst` | open |
 | static IR drop, both modes | at most 3% at 1.25 times the heavier workload | not run yet | | open |
 | size | about 51,000 placed cells | 65,652 placed cells, taps aside | flow `6_place` | 29% over |
 
