@@ -2,7 +2,7 @@ Number formats and arithmetic
 -----------------------------
 
 Every result of the engine is defined here bit for bit. The reference model
-(``tb/wkv_model_pkg.sv``) follows this section, and the RTL must give the
+(``wkv_model_pkg``) follows this section, and the RTL must give the
 same bits. Fixed-point formats are written Qi.f for a signed number with i
 integer bits (sign included) and f fraction bits, and UQi.f for an unsigned
 one. A right shift of a signed number (``>>>``) rounds toward minus

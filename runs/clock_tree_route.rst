@@ -8,7 +8,7 @@ M5 clock wires, on 4 to 6 threads while other runs shared the machine.
 What the first tree got wrong
 -----------------------------
 
-The first tree (``trial_clock_tree.rst``) reached 411 to 599 ps of latency
+The first tree (record "First clock tree") reached 411 to 599 ps of latency
 (645 ps on a falling edge) against the 350 ps limit. Its reports showed
 five causes:
 

@@ -88,10 +88,12 @@ The test command, which CI runs through `.ci/run`, is
 It runs `signoff` on the lock, design, bench, coverage and mutants, the
 four-state reset check, the flow through global placement and scan, the
 flow's constraint and floorplan checks, and `signoff`'s early checks on the
-placed database in both modes. From a fresh clone of commit cc0bdac with
-an empty HOME, `.ci/run` passed in about 26 minutes while other runs shared
-the machine, over the 20 minutes that CI aims at. Most of it is mutants
-(about 6 minutes), synthesis and global placement.
+placed database in both modes, and the scan shift simulation on the
+stitched database. From a fresh clone of commit cc0bdac with an empty
+HOME, `.ci/run` passed in about 26 minutes while other runs shared the
+machine, before the scan shift simulation (about 2 minutes) joined it. That
+is over the 20 minutes that CI aims at. Most of it is mutants (about 6
+minutes), synthesis and global placement.
 
 `make place` builds the flow to detailed placement in `build/flow`, and
 `make signoff` (open) will rebuild every result to GDS and run the full
