@@ -84,7 +84,7 @@ $(FLOW)/final.gds: $(FLOW)/8_route.odb $(FLOW)/9_finish.md5
 # floorplan and scan targets, and to signoff's early checks
 SIGNOFF := signoff run signoff/wkv_engine.toml -j 8
 
-.PHONY: ci ci-function early xcheck scan-shift signoff
+.PHONY: ci ci-function early xcheck scan-shift check-clock signoff
 
 ci: ci-function xcheck check-flow check-floorplan early scan-shift
 
@@ -93,6 +93,12 @@ ci-function:
 
 xcheck:
 	bash scripts/xcheck.sh
+
+check-clock: $(FLOW)/7_cts.odb
+	for mode in func shift; do for corner in slow fast; do \
+	  CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_DB=$(FLOW)/7_cts.odb $(OPENROAD) scripts/clock_report.tcl || exit 1; \
+	done; done
+	CHECK_DB=$(FLOW)/7_cts.odb $(OPENROAD) scripts/hold_buffers.tcl
 
 scan-shift: $(FLOW)/5_scan.odb
 	bash scripts/scan_shift.sh $(FLOW)/5_scan.odb
@@ -113,7 +119,7 @@ clean-flow:
 
 # Full sign-off: the flow to GDS, the project's own checks, then every
 # check of signoff. Detailed routing takes about an hour on 8 threads.
-signoff: $(FLOW)/final.gds
+signoff: $(FLOW)/final.gds check-clock
 	bash scripts/xcheck.sh
 	bash scripts/scan_shift.sh $(FLOW)/8_route.odb
 	signoff run signoff/wkv_engine.toml -j 8

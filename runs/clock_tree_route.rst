@@ -114,3 +114,48 @@ GDS and no routed picture yet, and ``flow/finish.tcl`` (fill, final
 database, DEF, netlist and the GDS through KLayout) has run only on an
 unrouted test layout, where it streamed the GDS with no orphan cells. The
 kit's fakeram and fakeregfile macros have no GDS and stay empty boxes.
+
+The project's clock and hold-buffer checks
+------------------------------------------
+
+``scripts/clock_report.tcl`` (one mode and corner a session, propagated
+clocks, placement-estimated wires, no derate) and
+``scripts/hold_buffers.tcl`` were then run on the trial-3 tree. They count
+9,209 sinks: the register clock pins under the four root gates and the 16
+macro clock pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Max insertion (ps)
+     - Min (ps)
+     - Skew (ps)
+   * - func, slow
+     - 404.6
+     - 323.1
+     - 81.5
+   * - func, fast
+     - 223.2
+     - 177.9
+     - 45.3
+   * - shift, slow (scan_clk0 to 3)
+     - 404.6, 396.0, 385.7, 399.2
+     -
+     - 35.9, 72.9, 47.4, 36.9
+   * - shift, fast (scan_clk0 to 3)
+     - 223.2, 221.9, 211.1, 217.2
+     -
+     - 26.5, 43.9, 31.7, 24.7
+
+On the longest path the stages take 137.6 ps from the port to the root
+gate, 43.8 ps in the gate, 163.0 ps of trunk and 60.1 ps at the leaf. The
+plan's budget (60, 180 and 60 ps) has nothing before the gate, and those
+138 ps are the main part of the insertion miss. Most macro clock pins
+arrive 19 to 25 ps ahead of their launching registers at the slow corner,
+the low weight banks 38 and 43 ps, input memory 0 12 ps and the parameter
+read clocks about 5 ps. At the fast corner the parameter read clocks arrive
+6 to 7 ps after their registers. The 1,988 hold buffers take 144.9 um2 of
+9,648.4 um2 of standard cells, 1.50% against the 10% limit. Both scripts
+were seen to fail on the placed database, where no tree exists, and the
+clock report on a skew limit set below the measured 45.3 ps.

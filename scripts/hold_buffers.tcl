@@ -1,0 +1,83 @@
+# Hold buffer area against the standard-cell area of a database with its
+# clock tree built
+source flow/config.tcl
+read_db $::env(CHECK_DB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set limit 10.0
+if {[info exists ::env(CHECK_HOLD_LIMIT)]} {
+  set limit $::env(CHECK_HOLD_LIMIT)
+}
+
+# Misses that signoff/pending lists under their key are printed but do not
+# fail the check.
+set pending {}
+set pending_file [open signoff/pending]
+foreach line [split [read $pending_file] "\n"] {
+  lappend pending [lindex $line 0]
+}
+close $pending_file
+
+set failures 0
+proc fail {message {key ""}} {
+  if {$key ne "" && $key in $::pending} {
+    puts "LISTED MISS ($key): $message"
+    return
+  }
+  puts "FAIL: $message"
+  incr ::failures
+}
+
+# Areas
+# repair_timing -hold names its buffers hold<N>. The flow's constraints
+# leave scan_en free, so these include the shift fixes. Macros, taps,
+# end caps and fill are left out of the standard-cell area.
+set cell_area 0.0
+set hold_area 0.0
+set hold_count 0
+set clock_buffers 0
+array set hold_masters {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST}
+      || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+    continue
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match clkbuf* [$inst getName]]} {
+    incr clock_buffers
+  }
+  if {[regexp {^hold\d+$} [$inst getName]]} {
+    if {![string match BUF* [$master getName]]} {
+      fail "hold cell [$inst getName] is a [$master getName], not a buffer"
+    }
+    incr hold_count
+    incr hold_masters([$master getName])
+    set hold_area [expr {$hold_area + $area}]
+  }
+}
+
+# A database before the clock tree has had no hold repair.
+if {!$clock_buffers} {
+  fail "no clock buffers: the clock tree and its hold repair are not built"
+}
+if {$cell_area <= 0.0} {
+  fail "no standard cells"
+} else {
+  set share [expr {100.0 * $hold_area / $cell_area}]
+  foreach master [lsort [array names hold_masters]] {
+    puts [format "%-24s %6d" $master $hold_masters($master)]
+  }
+  puts [format "Hold buffers %d, %.1f um2 of %.1f um2 standard cells, %.2f%%" \
+    $hold_count $hold_area $cell_area $share]
+  if {$share >= $limit} {
+    fail [format "hold buffers take %.2f%% of the cell area, limit %.1f%%" $share $limit] hold_buffer_area
+  }
+}
+
+if {$failures} {
+  puts "hold_buffers: FAILED ($failures)"
+  exit 1
+}
+puts "hold_buffers: passed"

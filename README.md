@@ -28,10 +28,10 @@ is a trial figure, not a sign-off one.
 | tail, last weight beat to last output beat | at most 40 cycles | 29 | bench `test=workload` | met |
 | core clock at SS, 0.63 V, 100 C | 1,111 ps | WNS -6.8 ps at placement, TNS -10.8 ps | flow `6_place` | open (not routed) |
 | hold at FF, both modes | no violation | +10.0 ps on global routes after repair (func, flow estimate) | `runs/clock_tree_route.rst` | open (not signed off) |
-| clock insertion, both modes | at most 350 ps | 301 to 376 ps (mean of early and late), 416 ps late at SS | `runs/clock_tree_route.rst` | missed |
-| clock skew, both modes | at most 80 ps | about 75 ps spread of mean arrivals; 200 ps by `report_clock_skew` with derates | `runs/clock_tree_route.rst` | open |
+| clock insertion, both modes | at most 350 ps | 404.6 ps in func and in shift at SS (137.6 ps before the root gate) | `scripts/clock_report.tcl` on the trial tree | missed |
+| clock skew, both modes | at most 80 ps | 81.5 ps in func at SS, 35.9 to 72.9 ps on the shift clocks | `scripts/clock_report.tcl` on the trial tree | missed by 1.5 ps in func |
 | SLVT share | at most 35% of cells | 0% | flow `6_place` | met |
-| hold buffers | under 10% of cell area | not measured by script yet (1,988 after the tree, 53 more on global routes) | `runs/clock_tree_route.rst` | open |
+| hold buffers | under 10% of cell area | 1.50% (1,988 buffers, 144.9 um2) after the tree | `scripts/hold_buffers.tcl` on the trial tree | met before routing |
 | aspect ratio | 1.5:1 | 1.50 (264.8 x 176.6 um core) | flow `2_floorplan` | met |
 | utilization | 52% | 53.4% placed | flow `6_place` | see note |
 | pin sides, macro orientation | as specified | as specified | `scripts/check_floorplan.tcl` | met |
@@ -53,9 +53,10 @@ modes with `signoff`'s early checks passing on the placed database, the
 flow through placement with the trial timing target (WNS no worse than
 -56 ps) met, and the scan shift simulation through all 16 chains of the
 placed database. What is open is listed in `signoff/pending` and in
-`runs/`: the clock tree targets, routing, GDS, the hand-off views, IR drop,
-the full sign-off in both modes, the hold-buffer and insertion scripts and
-the scan group balance.
+`runs/`: the clock tree targets, detailed routing, GDS, the hand-off views,
+IR drop, the full sign-off in both modes and the scan group balance. The
+clock-tree figures come from a trial tree on run 4's placement, measured
+on placement-estimated wires.
 
 ## Repository
 
