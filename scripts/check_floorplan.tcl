@@ -5,24 +5,7 @@ read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Misses that signoff/pending lists under their key are printed but do not
-# fail the check, so that work can land with them.
-set pending {}
-set pending_file [open signoff/pending]
-foreach line [split [read $pending_file] "\n"] {
-  lappend pending [lindex $line 0]
-}
-close $pending_file
-
-set failures 0
-proc fail {message {key ""}} {
-  if {$key ne "" && $key in $::pending} {
-    puts "LISTED MISS ($key): $message"
-    return
-  }
-  puts "FAIL: $message"
-  incr ::failures
-}
+source scripts/check_common.tcl
 proc um {value} {
   expr {double($value) / $::dbu}
 }

@@ -13,24 +13,7 @@ if {[info exists ::env(CHECK_SKEW_LIMIT)]} {
   set skew_limit $::env(CHECK_SKEW_LIMIT)
 }
 
-# Misses that signoff/pending lists under their key are printed but do not
-# fail the check.
-set pending {}
-set pending_file [open signoff/pending]
-foreach line [split [read $pending_file] "\n"] {
-  lappend pending [lindex $line 0]
-}
-close $pending_file
-
-set failures 0
-proc fail {message {key ""}} {
-  if {$key ne "" && $key in $::pending} {
-    puts "LISTED MISS ($key): $message"
-    return
-  }
-  puts "FAIL: $message"
-  incr ::failures
-}
+source scripts/check_common.tcl
 
 # One corner only
 # Late arrivals at the slow corner, early ones at the fast corner

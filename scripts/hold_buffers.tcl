@@ -9,24 +9,7 @@ if {[info exists ::env(CHECK_HOLD_LIMIT)]} {
   set limit $::env(CHECK_HOLD_LIMIT)
 }
 
-# Misses that signoff/pending lists under their key are printed but do not
-# fail the check.
-set pending {}
-set pending_file [open signoff/pending]
-foreach line [split [read $pending_file] "\n"] {
-  lappend pending [lindex $line 0]
-}
-close $pending_file
-
-set failures 0
-proc fail {message {key ""}} {
-  if {$key ne "" && $key in $::pending} {
-    puts "LISTED MISS ($key): $message"
-    return
-  }
-  puts "FAIL: $message"
-  incr ::failures
-}
+source scripts/check_common.tcl
 
 # Areas
 # repair_timing -hold names its buffers hold<N>. The flow's constraints
