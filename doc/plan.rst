@@ -333,14 +333,19 @@ chip's scan controller sees the phase at the boundary.
    * - Group
      - Contents
    * - 0
-     - token-shift unit and the three input memories
+     - token-shift unit, dequantizer, output, sequencer, register file, the
+       three input memories and the write port of the results memory
    * - 1
-     - lanes 0 to 3, weight banks 0 and 1, low half of the weight buffer
+     - lanes 0 to 3, weight banks 0 and 1, low half of the weight buffer,
+       core side of the register port, write ports of the parameter
+       memories
    * - 2
-     - lanes 4 to 7, weight banks 2 and 3, high half of the weight buffer
+     - lanes 4 to 7, weight banks 2 and 3, high half of the weight buffer,
+       v-phase of the recurrence and the state memories
    * - 3
-     - dequantizer, recurrence, output, sequencer, register file, state,
-       results and parameter memories
+     - k-phase of the recurrence with its exponential, reciprocal and
+       sigmoid units, and the read ports of the results and parameter
+       memories
 
 There are 16 chains, four in each group, and a chain never leaves its
 group, so every shift path launches and captures on the same group clock.
@@ -433,13 +438,35 @@ The scan pins of each group sit on the north edge over that group's logic.
 Scan groups
 -----------
 
-Grouped by unit as the clocks above say, the groups hold 1,093, 2,026,
-1,694 and 4,374 scan flip-flops, a ratio of 4.0 between the largest and
-the smallest against the plan's 1.3. The recurrence alone holds 3,305, so
-no assignment of whole units can reach 1.3. Balancing needs the recurrence
-split over two group clocks and the dequantizer, output, registers and
-sequencer moved to group 0 (about 2,190, 2,026, 2,390 and 2,600). This is
-open. The 16 chains are stitched by location, four to a group, and each
+The recurrence alone holds about 3,300 flip-flops, more than any group
+should, so no assignment of whole units could bring the groups within 1.3
+of each other. We therefore split it at the hand-over between its two
+phases. The k-phase (control, fetch, the shared multiplier, exponential,
+reciprocal and sigmoid units, and the per-channel values that it leaves
+for the v-phase) is clocked by group 3, and the v-phase pipeline with the
+state write-back by group 2. The cut only changes the clock of existing
+registers, so it adds no logic, and in functional mode all group clocks
+are the same clock. The dequantizer, output packer, sequencer and register file moved
+to group 0, and the core side of the register port to group 1.
+
+A memory is clocked by the group of the registers that drive its address
+and data. The state memories follow the state port in group 2. The results
+memory and the parameter memories have separate read and write clocks, so
+each port takes the group of the unit that drives it. The dequantizer and
+the k-phase share the parameter read port, and its clock follows the
+k-phase, which reads two words a channel against the dequantizer's two a
+pass.
+
+Counted from the RTL before synthesis (flip-flops after Yosys's ``proc``,
+``memory`` and ``opt``, without the synchronizers, the rotation counter and
+the ``reg_clk`` flops), groups 0 to 3 hold 2,168, 2,109, 2,578 and 2,527
+flip-flops, a ratio of 1.22. These are estimates until the flow's scan
+stage counts the synthesized netlist. The same count on the unsplit
+assignment gave 1,148, 2,025, 1,694 and 4,518, where the scan stage found
+1,093, 2,026, 1,694 and 4,374, so it runs a few percent high on the back
+end.
+
+The 16 chains are stitched by location, four to a group, and each
 chain inverts at every stage because the scan flop's only output is QN.
 
 Power grid and IR drop

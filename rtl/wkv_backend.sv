@@ -1,6 +1,8 @@
 // Back end: dequantizer, recurrence, output packer and their macros
 module wkv_backend (
   input  logic         clk,
+  input  logic         key_phase_clk,
+  input  logic         value_phase_clk,
   input  logic         rst,
   input  logic         scan_en,
 
@@ -78,20 +80,22 @@ module wkv_backend (
   assign recurrence_grant = recurrence_request && !dequant_rd_en;
 
   // Results macro, one word per channel with fields r, k and v
+  // Each port is clocked by the scan group of the registers that drive it.
   logic        result_rd_en;
   logic [5:0]  result_rd_addr;
   logic [63:0] result_rd_data;
 
   wkv_mem_64x64 u_results (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .rd_en   (result_rd_en),
-    .rd_addr (result_rd_addr),
-    .rd_data (result_rd_data),
-    .wr_en   (result_wr_en),
-    .wr_addr (result_wr_addr),
-    .wr_data (result_wr_data),
-    .wr_mask (result_wr_mask)
+    .read_clk  (key_phase_clk),
+    .write_clk (clk),
+    .scan_en   (scan_en),
+    .rd_en     (result_rd_en),
+    .rd_addr   (result_rd_addr),
+    .rd_data   (result_rd_data),
+    .wr_en     (result_wr_en),
+    .wr_addr   (result_wr_addr),
+    .wr_data   (result_wr_data),
+    .wr_mask   (result_wr_mask)
   );
 
   // State macros, eight layers each
@@ -104,7 +108,7 @@ module wkv_backend (
   logic [127:0] state_rdata_2;
 
   wkv_mem_256x128 u_state_0 (
-    .clk     (clk),
+    .clk     (value_phase_clk),
     .scan_en (scan_en),
     .ce      (state_ce[0]),
     .we      (state_we),
@@ -114,7 +118,7 @@ module wkv_backend (
   );
 
   wkv_mem_256x128 u_state_1 (
-    .clk     (clk),
+    .clk     (value_phase_clk),
     .scan_en (scan_en),
     .ce      (state_ce[1]),
     .we      (state_we),
@@ -124,7 +128,7 @@ module wkv_backend (
   );
 
   wkv_mem_256x128 u_state_2 (
-    .clk     (clk),
+    .clk     (value_phase_clk),
     .scan_en (scan_en),
     .ce      (state_ce[2]),
     .we      (state_we),
@@ -142,7 +146,8 @@ module wkv_backend (
   logic [15:0] result_magnitude;
 
   wkv_recurrence u_recurrence (
-    .clk                 (clk),
+    .key_phase_clk       (key_phase_clk),
+    .value_phase_clk     (value_phase_clk),
     .rst                 (rst),
     .layer_begin         (layer_begin),
     .pass_done           (pass_done),

@@ -31,8 +31,10 @@ module wkv_engine (
 );
 
   // Clock groups
-  // Group 0 is the token shift, 1 and 2 the low and high array halves with
-  // their banks, 3 the back end, sequencer and registers.
+  // Group 0 is the token shift, dequantizer, output, sequencer and registers.
+  // Groups 1 and 2 are the low and high array halves with their banks, and 1
+  // also takes the register port, 2 the recurrence's v-phase. Group 3 is the
+  // k-phase of the recurrence.
   logic [3:0] group_clk;
 
   wkv_clock u_clock (
@@ -84,7 +86,7 @@ module wkv_engine (
   logic        err_bad_layer;
 
   wkv_reg_port u_reg_port (
-    .clk          (group_clk[3]),
+    .clk          (group_clk[1]),
     .core_rst     (core_rst),
     .reg_rst_core (reg_rst_core),
     .reg_clk      (reg_clk),
@@ -103,7 +105,7 @@ module wkv_engine (
   );
 
   wkv_regs u_regs (
-    .clk             (group_clk[3]),
+    .clk             (group_clk[0]),
     .rst             (core_rst),
     .acc_valid       (acc_valid),
     .acc_write       (acc_write),
@@ -133,7 +135,7 @@ module wkv_engine (
   logic        wb_allow;
 
   wkv_sequencer u_sequencer (
-    .clk               (group_clk[3]),
+    .clk               (group_clk[0]),
     .rst               (core_rst),
     .pause             (pause),
     .act_ready         (act_ready),
@@ -240,7 +242,8 @@ module wkv_engine (
 
   // Parameter memories, one per layer-order half
   // The weight ingress writes the half of the layer it receives while the
-  // back end reads the half of the layer in progress.
+  // back end reads the half of the layer in progress. The read port is
+  // clocked with the k-phase, which makes most of the reads.
   logic        param_rd_en;
   logic [6:0]  param_rd_addr;
   logic [63:0] param_rd_data;
@@ -248,15 +251,16 @@ module wkv_engine (
 
   for (genvar half = 0; half < 2; half++) begin : params
     wkv_mem_128x64 u_param (
-      .clk     (group_clk[3]),
-      .scan_en (scan_en),
-      .rd_en   (param_rd_en & (ctx_half == 1'(half))),
-      .rd_addr (param_rd_addr),
-      .rd_data (param_half_data[half]),
-      .wr_en   (param_wr_en[half]),
-      .wr_addr (param_wr_addr),
-      .wr_data (param_wr_data),
-      .wr_mask ({64{1'b1}})
+      .read_clk  (group_clk[3]),
+      .write_clk (group_clk[1]),
+      .scan_en   (scan_en),
+      .rd_en     (param_rd_en & (ctx_half == 1'(half))),
+      .rd_addr   (param_rd_addr),
+      .rd_data   (param_half_data[half]),
+      .wr_en     (param_wr_en[half]),
+      .wr_addr   (param_wr_addr),
+      .wr_data   (param_wr_data),
+      .wr_mask   ({64{1'b1}})
     );
   end
 
@@ -264,7 +268,9 @@ module wkv_engine (
 
   // Back end
   wkv_backend u_backend (
-    .clk             (group_clk[3]),
+    .clk             (group_clk[0]),
+    .key_phase_clk   (group_clk[3]),
+    .value_phase_clk (group_clk[2]),
     .rst             (core_rst),
     .scan_en         (scan_en),
     .pass_done       (pass_done),

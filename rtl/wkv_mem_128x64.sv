@@ -1,6 +1,7 @@
 // Wrapper of the 128x64 register file with one read and one write port
 module wkv_mem_128x64 (
-  input  logic        clk,
+  input  logic        read_clk,
+  input  logic        write_clk,
   input  logic        scan_en,
   input  logic        rd_en,
   input  logic [6:0]  rd_addr,
@@ -20,11 +21,11 @@ module wkv_mem_128x64 (
 
   // Mask bit 1 writes the bit
   fakeregfile_128x64 u_macro (
-    .rclk      (clk),
+    .rclk      (read_clk),
     .ren_in    (read_enable),
     .raddr_in  (rd_addr),
     .rdata_out (rd_data),
-    .wclk      (clk),
+    .wclk      (write_clk),
     .wen_in    (write_enable),
     .waddr_in  (wr_addr),
     .wdata_in  (wr_data),

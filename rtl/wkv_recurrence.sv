@@ -5,9 +5,11 @@
 // dequantizer (or from the results macro when it has fallen behind), writes
 // the new state back in pairs of channels and hands the gated result to the
 // output packer. The k-phase of a group starts only once the v-phase of the
-// previous group has issued every channel and written its state back.
+// previous group has issued every channel and written its state back. The
+// two phases sit in different scan groups, so each has a clock of its own.
 module wkv_recurrence (
-  input  logic               clk,
+  input  logic               key_phase_clk,
+  input  logic               value_phase_clk,
   input  logic               rst,
   input  logic               layer_begin,
   input  logic               pass_done,
@@ -79,7 +81,7 @@ module wkv_recurrence (
   logic [2:0] v_channel;
   logic       v_busy;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge key_phase_clk) begin
     if (rst || layer_begin) begin
       pass_count <= 5'd0;
     end else if (pass_done) begin
@@ -89,7 +91,7 @@ module wkv_recurrence (
 
   // The projection may finish the group after the one in the v-phase, and
   // is held before the r pass of the group after that.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge key_phase_clk) begin
     if (rst) begin
       proj_hold <= 1'b0;
     end else begin
@@ -150,7 +152,7 @@ module wkv_recurrence (
 
   assign state_half = k_channel[0] ? state_word[127:64] : state_word[63:0];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge key_phase_clk) begin
     if (rst || layer_begin) begin
       k_state       <= K_IDLE;
       k_group       <= 4'd0;
@@ -247,19 +249,19 @@ module wkv_recurrence (
   logic        [16:0] sigmoid;
 
   wkv_exp u_exp (
-    .clk (clk),
+    .clk (key_phase_clk),
     .x   (exp_operand),
     .y   (exp_result)
   );
 
   wkv_recip u_recip (
-    .clk (clk),
+    .clk (key_phase_clk),
     .d   (denominator),
     .y   (reciprocal)
   );
 
   wkv_sigmoid u_sigmoid (
-    .clk (clk),
+    .clk (key_phase_clk),
     .r   (r),
     .y   (sigmoid)
   );
@@ -294,7 +296,7 @@ module wkv_recurrence (
     .carry        (tree_carry)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge key_phase_clk) begin
     tree_sum_k   <= tree_sum;
     tree_carry_k <= tree_carry;
     low_product  <= tree_sum_k[24:0] + tree_carry_k[24:0];
@@ -348,7 +350,7 @@ module wkv_recurrence (
   logic        [23:0] hold_bb [8];
   logic signed [15:0] hold_pp [8];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge key_phase_clk) begin
     if (k_state == K_COMPUTE) begin
       case (step)
         // Decay and bonus in Q8.8
@@ -478,7 +480,7 @@ module wkv_recurrence (
   assign issue_stored  = v_ready && v_room && !v_forward && v_stored;
   assign reserve       = (issue_forward || issue_stored) && v_channel[1:0] == 2'd3;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge value_phase_clk) begin
     if (rst || layer_begin) begin
       v_group   <= 4'd0;
       v_channel <= 3'd0;
@@ -508,7 +510,7 @@ module wkv_recurrence (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge value_phase_clk) begin
     next_e2 <= hold_e2[next_channel];
     next_f2 <= hold_f2[next_channel];
   end
@@ -520,7 +522,7 @@ module wkv_recurrence (
   logic [5:0]         stored_index_3;
   logic signed [15:0] stored_value;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge value_phase_clk) begin
     if (rst) begin
       stored_1 <= 1'b0;
       stored_2 <= 1'b0;
@@ -539,7 +541,7 @@ module wkv_recurrence (
   end
 
   // Results macro read port, shared by the k-phase fetch and stored v
-  always_ff @(posedge clk) begin
+  always_ff @(posedge key_phase_clk) begin
     if (rst) begin
       result_rd_en <= 1'b0;
     end else begin
@@ -605,7 +607,7 @@ module wkv_recurrence (
   logic [37:0]        f2v_carry_1;
   logic [23:0]        rc_1;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge value_phase_clk) begin
     if (rst) begin
       valid_1 <= 1'b0;
     end else begin
@@ -633,7 +635,7 @@ module wkv_recurrence (
   logic [23:0]        rc_2;
   logic signed [47:0] earc_2;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge value_phase_clk) begin
     if (rst) begin
       valid_2 <= 1'b0;
     end else begin
@@ -675,7 +677,7 @@ module wkv_recurrence (
   logic [48:0]        term_carry_3;
   logic signed [23:0] aa_new;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge value_phase_clk) begin
     if (rst) begin
       valid_3 <= 1'b0;
     end else begin
@@ -705,7 +707,7 @@ module wkv_recurrence (
   logic [22:0] gated_high;
   logic [22:0] gated_high_carried;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge value_phase_clk) begin
     if (rst) begin
       valid_4 <= 1'b0;
     end else begin
@@ -729,7 +731,7 @@ module wkv_recurrence (
   assign layer_macro  = 3'b001 << ctx_layer[4:3];
   assign channel_half = {aa_new, hold_bb[index_3[2:0]], hold_pp[index_3[2:0]]};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge value_phase_clk) begin
     if (valid_3 && !index_3[0]) begin
       even_half <= channel_half;
     end
@@ -739,7 +741,7 @@ module wkv_recurrence (
   end
 
   // State macro port: k-phase reads and v-phase writes never overlap
-  always_ff @(posedge clk) begin
+  always_ff @(posedge value_phase_clk) begin
     if (rst) begin
       state_ce <= 3'b000;
     end else if (k_read) begin
@@ -770,7 +772,7 @@ module wkv_recurrence (
   logic        negative_5;
   logic [16:0] sr_5;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge value_phase_clk) begin
     if (rst) begin
       valid_5 <= 1'b0;
     end else begin
@@ -815,7 +817,7 @@ module wkv_recurrence (
   logic [32:0] gate_carry_6;
   logic        negative_6;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge value_phase_clk) begin
     if (rst) begin
       valid_6 <= 1'b0;
     end else begin
@@ -832,7 +834,7 @@ module wkv_recurrence (
 
   assign gate_total = gate_sum_6 + gate_carry_6;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge value_phase_clk) begin
     if (rst) begin
       result_valid <= 1'b0;
     end else begin
