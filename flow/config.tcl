@@ -2,6 +2,9 @@
 
 set design wkv_engine
 set build build/flow
+if {[info exists ::env(FLOW_BUILD)]} {
+  set build $::env(FLOW_BUILD)
+}
 set platform $::env(FLOW_HOME)/platforms/asap7
 set libraries $platform/lib/NLDM
 set site asap7sc7p5t
@@ -16,10 +19,15 @@ if {[info exists ::env(FLOW_THREADS)]} {
 # Flops are RVT, which keeps hold repair small at the macro inputs and in
 # shift. Logic maps to LVT and RVT, and the delay mapping takes
 # LVT nearly everywhere: at the slow corner an RVT 8x8 multiply alone takes a
-# whole cycle. SLVT stays out of synthesis and is left to timing repair, at
-# most 35% of the cells.
+# whole cycle. SLVT stays out of synthesis. It is loaded from placement on,
+# for timing repair (at most 35% of the cells) and for the clock tree, whose
+# insertion limit an LVT tree missed.
 set flop_vt RVT
 set logic_vts {LVT RVT}
+set repair_vt SLVT
+proc layout_vts {} {
+  lsort -unique [concat $::flop_vt $::logic_vts $::repair_vt]
+}
 
 # Macros, typical view only
 set macros {fakeram_256x128 fakeram7_64x256 fakeregfile_128x64 fakeregfile_64x64}
@@ -53,7 +61,7 @@ proc read_corners {} {
   source $::platform/liberty_suppressions.tcl
   define_corners slow fast
   foreach {corner tag} {slow SS fast FF} {
-    foreach file [cell_libraries $tag [lsort -unique [concat $::flop_vt $::logic_vts]]] {
+    foreach file [cell_libraries $tag [layout_vts]] {
       read_liberty -corner $corner $file
     }
     foreach macro $::macros {

@@ -12,25 +12,30 @@ file mkdir $reports
 set_wire_rc -clock -layer M5
 
 # Root gates
-# They start next to the clk pin at the middle of the north edge. The tree
-# builder then moves each gate to the root of its own group's tree and
-# buffers the ungated clock out to the four of them.
+# They stand next to the clk pin at the middle of the north edge, fixed,
+# because the tree builder otherwise moves each gate to the middle of its
+# group and then buffers the ungated clock 90 um out to the four of them.
 set clock_pin [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
 set x [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2 - 6 * $dbu}]
 set y [expr {[[$block getCoreArea] yMax] - 3 * $dbu}]
+set root_gates {}
 foreach group {0 1 2 3} {
   set gate [$block findInst u_clock.root\\\[$group\\\].u_gate.u_cell]
   $gate setLocation [expr {$x + 3 * $group * $dbu}] $y
+  lappend root_gates $gate
 }
 detailed_placement
+foreach gate $root_gates {
+  $gate setPlacementStatus FIRM
+}
 
 # Clock gates
 # The root and unit gates are swapped from the ICGx1 of synthesis to the
-# LVT ICGx4, because an LVT ICGx2 still drove a root gate's branch with
-# 85 ps of slew at the slow corner.
+# SLVT ICGx4, because an ICGx2 still drove a root gate's branch with 85 ps
+# of slew at the slow corner.
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
-    $inst swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+    $inst swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
   }
 }
 
@@ -69,16 +74,63 @@ foreach inst [$block getInsts] {
 }
 
 # Tree
-# LVT buffers, BUFx12f at the root of each group below its root gate.
-# Leaf clusters of up to 25 flops keep the largest group at five levels,
-# where the builder's own choice of 10 gave six.
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+# SLVT buffers, BUFx12f at the root of each group below its root gate. An
+# LVT tree reached 395 ps of insertion at the slow corner. Leaf clusters of
+# up to 25 flops keep the largest group at five levels, where the builder's
+# own choice of 10 gave six.
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_SL \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
   -sink_clustering_enable -sink_clustering_size 25 -sink_clustering_max_diameter 50 \
   -repair_clock_nets
 
-# Counter back on the clock port
+# Root gates on the clock port
+# The builder buffers the ungated clock out to the four root gates and delays
+# the faster groups to the slowest. The gates stand at the pin, so those
+# buffers only add delay. They are removed with their dummy loads, and the
+# groups are balanced again below, at the gate inputs.
 set clock_net [[$block findBTerm clk] getNet]
+set trunk_nets {}
+set open_nets [list $clock_net]
+while {[llength $open_nets]} {
+  set net [lindex $open_nets 0]
+  set open_nets [lrange $open_nets 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      lappend trunk_nets $output
+      lappend open_nets $output
+    }
+  }
+}
+foreach net $trunk_nets {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] in $root_gates} {
+      $iterm disconnect
+      $iterm connect $clock_net
+    }
+  }
+}
+set removed 0
+foreach net $trunk_nets {
+  foreach iterm [$net getITerms] {
+    odb::dbInst_destroy [$iterm getInst]
+    incr removed
+  }
+}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {[string match BUF* [[$inst getMaster] getName]] || [string match clkload* [$inst getName]]} {
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+}
+foreach net $trunk_nets {
+  odb::dbNet_destroy $net
+}
+puts "Removed $removed cells between the clock port and the root gates"
+
+# Counter back on the clock port
 foreach iterm $counter_clocks {
   $iterm connect $clock_net
 }
@@ -89,7 +141,7 @@ foreach iterm $counter_clocks {
 set clock_pin [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
 set x [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2.0 / $dbu}]
 set y [expr {[[$block getCoreArea] yMax] / double($dbu) - 2.0}]
-insert_buffer -net clk -buffer_cell BUFx12f_ASAP7_75t_L -location [list $x $y] \
+insert_buffer -net clk -buffer_cell BUFx12f_ASAP7_75t_SL -location [list $x $y] \
   -buffer_name clkbuf_port -net_name clk_port
 
 # Macro clocks back on the tree, each behind its own buffer
@@ -122,7 +174,7 @@ foreach {iterm group} $macro_clocks {
     set net [[$driver findITerm A] getNet]
   }
   incr macro_count
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] clkbuf_macro_$macro_count]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL] clkbuf_macro_$macro_count]
   set macro_net [odb::dbNet_create $block clknet_macro_$macro_count]
   $macro_net setSigType CLOCK
   [$buffer findITerm A] connect $net
@@ -137,6 +189,104 @@ foreach {iterm group} $macro_clocks {
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Group balance
+# Each group's latest register clock is brought up to the slowest group's by
+# delay buffers in front of its root gate, so that paths between groups see
+# no more skew than paths inside one. A BUFx2 adds about 22 ps here.
+proc clock_arrival {iterm} {
+  get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise
+}
+foreach group {0 1 2 3} {
+  set latest($group) 0.0
+  foreach iterm $registers_of($group) {
+    set latest($group) [expr {max($latest($group), [clock_arrival $iterm])}]
+  }
+}
+set slowest [tcl::mathfunc::max $latest(0) $latest(1) $latest(2) $latest(3)]
+set delay_count 0
+foreach group {0 1 2 3} gate $root_gates {
+  set need [expr {$slowest - $latest($group)}]
+  set before [clock_arrival [$gate findITerm CLK]]
+  lassign [$gate getLocation] x y
+  while {$need > 11.0} {
+    incr delay_count
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins [$gate getName]/CLK] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu - 1.0}]] \
+      -buffer_name clkdelay_$delay_count -net_name clknet_delay_$delay_count
+    estimate_parasitics -placement
+    set after [clock_arrival [$gate findITerm CLK]]
+    set need [expr {$need - ($after - $before)}]
+    set before $after
+  }
+  puts [format "Group %d: latest register clock %.1f ps, %.1f ps below the slowest after the delay buffers" \
+    $group $latest($group) $need]
+}
+
+# Skew window
+# The builder balances gated branches and far leaves only coarsely, so some
+# sinks arrive more than 80 ps before the latest. Each net's early sinks get
+# a delay buffer of their own, in up to four rounds, until every register
+# and macro clock pin lies within 70 ps of the latest. The 10 ps left are
+# for the change from estimated to routed wires.
+set window 70.0
+set sinks {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
+        lappend sinks $iterm
+      }
+    }
+  } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+    set iterm [$inst findITerm CLK]
+    if {$iterm ne "NULL" && [clock_group $iterm] >= 0} {
+      lappend sinks $iterm
+    }
+  }
+}
+set skew_count 0
+for {set round 1} {$round <= 4} {incr round} {
+  set arrivals {}
+  foreach iterm $sinks {
+    dict set arrivals $iterm [clock_arrival $iterm]
+  }
+  set last_arrival [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set early_by_net {}
+  dict for {iterm arrival} $arrivals {
+    if {$arrival < $last_arrival - $window} {
+      dict lappend early_by_net [$iterm getNet] $iterm
+    }
+  }
+  puts [format "Skew round %d: latest %.1f ps, %d nets with sinks before %.1f ps" \
+    $round $last_arrival [dict size $early_by_net] [expr {$last_arrival - $window}]]
+  if {![dict size $early_by_net]} {
+    break
+  }
+  dict for {net iterms} $early_by_net {
+    set pins {}
+    set x 0.0
+    set y 0.0
+    foreach iterm $iterms {
+      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      set x [expr {$x + $pin_x}]
+      set y [expr {$y + $pin_y}]
+    }
+    set count [llength $iterms]
+    set cell BUFx2_ASAP7_75t_L
+    if {$count > 8} {
+      set cell BUFx4_ASAP7_75t_L
+    }
+    incr skew_count
+    insert_buffer -buffer_cell $cell -load_pins $pins \
+      -location [list [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]] \
+      -buffer_name clkskew_$skew_count -net_name clknet_skew_$skew_count
+  }
+  estimate_parasitics -placement
+}
+puts "Skew window: $skew_count delay buffers"
 detailed_placement
 global_connect
 

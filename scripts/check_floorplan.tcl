@@ -1,5 +1,6 @@
 # Floorplan and scan check of a placed database: utilization, aspect ratio,
-# keep-outs, pin sides, macro orientation, scan chains and routing layers
+# SLVT share, keep-outs, pin sides, macro orientation, scan chains and
+# routing layers
 source flow/config.tcl
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
@@ -17,9 +18,20 @@ set core [$block getCoreArea]
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 set used 0.0
+set cells 0
+set slvt_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  }
   set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master getType] ne "CORE_WELLTAP" && ![$master isBlock]} {
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+      incr slvt_cells
+    }
+  }
 }
 set utilization [expr {100.0 * $used / ($core_width * $core_height)}]
 set aspect [expr {$core_width / $core_height}]
@@ -29,6 +41,17 @@ if {$utilization < 46.0 || $utilization > 55.0} {
 }
 if {abs($aspect - 1.5) > 0.02} {
   fail [format "aspect ratio %.3f is not 1.5" $aspect]
+}
+
+# SLVT share of the standard cells, taps and fill aside
+set slvt_limit 35.0
+if {[info exists ::env(CHECK_SLVT_LIMIT)]} {
+  set slvt_limit $::env(CHECK_SLVT_LIMIT)
+}
+set slvt_share [expr {100.0 * $slvt_cells / max($cells, 1)}]
+puts [format "SLVT cells %d of %d, %.1f%%" $slvt_cells $cells $slvt_share]
+if {$slvt_share > $slvt_limit} {
+  fail [format "SLVT share %.1f%% is above %.1f%%" $slvt_share $slvt_limit]
 }
 
 # Macros by kind, as the floorplan finds them

@@ -21,7 +21,7 @@ array set corner_tag {slow SS fast FF}
 array set corner_delay {slow max fast min}
 set delay $corner_delay($corner)
 source $platform/liberty_suppressions.tcl
-foreach file [cell_libraries $corner_tag($corner) [lsort -unique [concat $flop_vt $logic_vts]]] {
+foreach file [cell_libraries $corner_tag($corner) [layout_vts]] {
   read_liberty $file
 }
 foreach macro $macros {
@@ -31,9 +31,15 @@ read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 read_sdc constraints/$mode.sdc
 set_layers
-set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+
+# Extracted parasitics on a routed database, else the placement estimate
+if {[info exists ::env(CHECK_SPEF)]} {
+  read_spef $::env(CHECK_SPEF)
+} else {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 sta::worst_slack_cmd max
 
 # Insertion of a clock's rising edge at a pin in ps, or "" where the clock
