@@ -1,4 +1,4 @@
-include = "signoff/wkv_engine.limits.toml"
+include = ["signoff/wkv_engine.limits.toml", "signoff/wkv_engine.bumps.toml"]
 design = "design.json"
 patience = 4
 
@@ -86,14 +86,36 @@ reason = "scan flops and chains are inserted by the flow after synthesis"
 # register port: request and acknowledge through two-flop synchronizers
 [[crossing]]
 scheme = "synchroniser"
-from = ["reg_req"]
-reason = "the register port is asynchronous to the core; the request crosses through wkv_sync"
+from = ["u_reg_port.handshake_req*", "u_reg_port.core_ack*"]
+reason = "the register port is asynchronous to the core; the request and the acknowledge each cross through wkv_sync"
+
+# register port: command and read data, held while the handshake is open
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.port_write*", "u_reg_port.port_addr*", "u_reg_port.port_wdata*", "u_reg_port.read_hold*"]
+reason = "the command is taken on the synchronized request and the read data on the synchronized acknowledge; the requester holds the command and the core holds read_hold until the handshake closes"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
-reason = "each reset is synchronized in the domain it resets"
+reason = "each reset is synchronized in the domain it resets, and reg_rst_n also into the core domain for the handshake's core side"
+
+# Power and IR workloads
+# The main run takes the functional workload. The shift workload is run as
+# a variant of this configuration:
+#   signoff run signoff/wkv_engine.toml -D power_mode=shift \
+#     -D power_workload="test=scan +period_ns=2.5 +shift_edges=4400" \
+#     -D power_from=shift_begin_ns -D power_to=shift_end_ns
+# It shifts random data through all 16 chains for 4,400 test-clock edges,
+# four times the longest chain, with every macro idle.
+[vars]
+power_mode = "func"
+power_workload = "test=workload"
+power_from = "workload_begin_ns"
+power_to = "workload_end_ns"
 
 [power]
-mode = "func"
-workload = "test=workload"
+mode = "$power_mode"
+workload = "$power_workload"
+from_ns = "$power_from"
+to_ns = "$power_to"

@@ -1123,7 +1123,9 @@ module wkv_engine_tb;
     add_layer(PLAN_FRESH, 1, 1, 1'b1, LAYER_BEATS - 1, 1'b1, 1'b1);
     add_layer(PLAN_CARRY, 0, 0, 1'b0, LAYER_BEATS - 1, 1'b1, 1'b1);
     power_on_reset();
+    $display("FIGURE workload_begin_ns %0d", $time);
     wait_completed(3);
+    $display("FIGURE workload_end_ns %0d", $time);
     check_counters("workload");
     check_weight_stalls(1'b0, "workload");
     if (values_nonzero * 2 < values_checked)
@@ -1643,7 +1645,12 @@ module wkv_engine_tb;
   endtask
 
   task automatic run_scan();
-    max_cycles = 40000;
+    int shift_edges;
+
+    // The shift power workload asks for enough edges to flush every chain
+    if (!$value$plusargs("shift_edges=%d", shift_edges))
+      shift_edges = 64;
+    max_cycles = 40000 + shift_edges;
     power_on_reset();
     add_layer(PLAN_FRESH, 3, 3, 1'b1, LAYER_BEATS - 1, 1'b1, 1'b1);
     wait_completed(1);
@@ -1657,13 +1664,15 @@ module wkv_engine_tb;
     if (scan_group !== 2'd0)
       fail("scan_group not 0 before the first shift edge");
     clk_stopped = 1'b0;
-    for (int edge_count = 1; edge_count <= 64; edge_count++) begin
+    $display("FIGURE shift_begin_ns %0d", $time);
+    for (int edge_count = 1; edge_count <= shift_edges; edge_count++) begin
       @(negedge clk);
       scan_in = 16'($urandom);
       if (scan_group !== 2'(edge_count))
         fail($sformatf("scan_group %0d after %0d shift edges, expected %0d", scan_group, edge_count,
                        edge_count % 4));
     end
+    $display("FIGURE shift_end_ns %0d", $time);
     stop_clock();
     scan_en = 1'b0;
     scan_in = '0;
