@@ -68,24 +68,44 @@ set_input_delay {*}$outside -min 0 [get_ports {scan_in[12] scan_in[13] scan_in[1
 set_output_delay {*}$outside -max 1000 [get_ports {scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
 
-# Rotation and streams
-# The streams are idle in shift. They keep their functional budgets against
-# the test clock so that every port stays timed.
+# Rotation
 set outside [at_mean_arrival clk]
 set_output_delay {*}$outside -max 1000 [get_ports {scan_group[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_group[*]}]
+
+# Streams
+# The streams are idle in shift, but the scan flops' data pins stay timed.
+# Each port keeps its functional budget against the group clock of the
+# registers behind it: activation and output in group 0, the weight
+# stream's control and low half in group 1 and its high half in group 2.
+set outside [at_mean_arrival scan_clk0]
 set_input_delay {*}$outside -max 445 [get_ports {act_data[*] act_valid}]
 set_input_delay {*}$outside -min 0 [get_ports {act_data[*] act_valid}]
 set_output_delay {*}$outside -max 445 [get_ports act_ready]
 set_output_delay {*}$outside -min 0 [get_ports act_ready]
-set_input_delay {*}$outside -max 610 [get_ports {wgt_tdata[*] wgt_tvalid wgt_tlast}]
-set_input_delay {*}$outside -min 0 [get_ports {wgt_tdata[*] wgt_tvalid wgt_tlast}]
-set_output_delay {*}$outside -max 610 [get_ports wgt_tready]
-set_output_delay {*}$outside -min 0 [get_ports wgt_tready]
 set_input_delay {*}$outside -max 500 [get_ports out_ready]
 set_input_delay {*}$outside -min 0 [get_ports out_ready]
 set_output_delay {*}$outside -max 500 [get_ports {out_data[*] out_valid}]
 set_output_delay {*}$outside -min 0 [get_ports {out_data[*] out_valid}]
+
+set low_half {}
+set high_half {}
+for {set bit 0} {$bit < 256} {incr bit} {
+  if {$bit < 128} {
+    lappend low_half [get_ports "wgt_tdata\[$bit\]"]
+  } else {
+    lappend high_half [get_ports "wgt_tdata\[$bit\]"]
+  }
+}
+set outside [at_mean_arrival scan_clk1]
+set_input_delay {*}$outside -max 610 [concat $low_half [get_ports {wgt_tvalid wgt_tlast}]]
+set_input_delay {*}$outside -min 0 [concat $low_half [get_ports {wgt_tvalid wgt_tlast}]]
+set_output_delay {*}$outside -max 610 [get_ports wgt_tready]
+set_output_delay {*}$outside -min 0 [get_ports wgt_tready]
+
+set outside [at_mean_arrival scan_clk2]
+set_input_delay {*}$outside -max 610 $high_half
+set_input_delay {*}$outside -min 0 $high_half
 
 # Register port
 set outside [at_mean_arrival reg_clk]
@@ -98,13 +118,18 @@ set_output_delay {*}$outside -min 0 [get_ports {reg_ack reg_rdata[*]}]
 # The request and acknowledge pass two-flop synchronizers and the command and
 # read data cross as held words, so each path only needs a bound.
 set core_clocks [get_clocks {clk scan_clk*}]
+# bound on the request and command words into the core
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to $core_clocks
+# bound on the acknowledge and read data into the register port
 set_max_delay 1000 -ignore_clock_latency -from $core_clocks -to [get_clocks reg_clk]
+# no hold check into the core, since the words are held while they cross
 set_false_path -hold -from [get_clocks reg_clk] -to $core_clocks
+# no hold check into the register port, for the same reason
 set_false_path -hold -from $core_clocks -to [get_clocks reg_clk]
 
 # Resets and scan enable
 # Both resets are asynchronous and enter through synchronizers. scan_en
 # changes only while clk is stopped, so no edge can race it.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n scan_en}]
+# no hold check, since neither signal changes near a clock edge
 set_false_path -hold -from [get_ports {rst_n reg_rst_n scan_en}]

@@ -100,6 +100,13 @@ scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 reason = "each reset is synchronized in the domain it resets, and reg_rst_n also into the core domain for the handshake's core side"
 
+# register write data: only CONTROL bits 0 and 1 and the STATUS error bits 8
+# to 10 are writable, so synthesis removes the other bits' port registers
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[2]", "reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the register map has no writable field in write-data bits 2 to 7 and 11 to 31"
+
 # Power and IR workloads
 # The main run takes the functional workload. The shift workload is run as
 # a variant of this configuration:
