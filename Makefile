@@ -3,6 +3,7 @@
 # its own, so a change reruns the flow from the stage that it touches.
 
 FLOW := build/flow
+export FLOW_BUILD := $(FLOW)
 LOGS := $(FLOW)/logs
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CONFIG := flow/config.tcl
@@ -11,7 +12,7 @@ YOSYS := yosys
 
 export QT_QPA_PLATFORM := offscreen
 
-.PHONY: synth floorplan pdn global_place scan place cts route finish ci check-flow check-floorplan clean-flow
+.PHONY: synth floorplan pdn global_place scan place cts route eco finish ci check-flow check-floorplan clean-flow
 
 synth: $(FLOW)/1_synth.v
 floorplan: $(FLOW)/2_floorplan.odb
@@ -21,6 +22,7 @@ scan: $(FLOW)/5_scan.odb
 place: $(FLOW)/6_place.odb
 cts: $(FLOW)/7_cts.odb
 route: $(FLOW)/8_route.odb
+eco: $(FLOW)/8_eco.odb
 finish: $(FLOW)/final.gds
 
 $(LOGS):
@@ -42,7 +44,9 @@ stamps: | $(LOGS)
 	@$(call STAMP,$(FLOW)/6_place.md5,flow/place.tcl $(CONFIG) constraints/flow.sdc)
 	@$(call STAMP,$(FLOW)/7_cts.md5,flow/cts.tcl $(CONFIG) constraints/flow.sdc)
 	@$(call STAMP,$(FLOW)/8_route.md5,flow/route.tcl $(CONFIG) constraints/flow.sdc)
+	@$(call STAMP,$(FLOW)/8_eco.md5,flow/eco.tcl $(CONFIG) constraints/flow.sdc)
 	@$(call STAMP,$(FLOW)/9_finish.md5,flow/finish.tcl $(CONFIG))
+	@$(call STAMP,$(FLOW)/10_views.md5,flow/views.tcl $(CONFIG) constraints/func.sdc constraints/shift.sdc)
 
 $(FLOW)/%.md5: stamps ;
 
@@ -75,7 +79,11 @@ $(FLOW)/8_route.odb: $(FLOW)/7_cts.odb $(FLOW)/8_route.md5
 	$(OPENROAD) flow/route.tcl > $(LOGS)/8_route.log 2>&1 || (tail -20 $(LOGS)/8_route.log; exit 1)
 	grep -E "^Total .* / |Number of violations|^(worst slack|tns)" $(LOGS)/8_route.log
 
-$(FLOW)/final.gds: $(FLOW)/8_route.odb $(FLOW)/9_finish.md5
+$(FLOW)/8_eco.odb: $(FLOW)/8_route.odb $(FLOW)/8_eco.md5
+	$(OPENROAD) flow/eco.tcl > $(LOGS)/8_eco.log 2>&1 || (tail -20 $(LOGS)/8_eco.log; exit 1)
+	grep -E "^ECO|Number of violations|^(worst slack|tns)" $(LOGS)/8_eco.log
+
+$(FLOW)/final.gds: $(FLOW)/8_eco.odb $(FLOW)/9_finish.md5
 	$(OPENROAD) flow/finish.tcl > $(LOGS)/9_finish.log 2>&1 || (tail -20 $(LOGS)/9_finish.log; exit 1)
 	grep -E "ERROR|All LEF cells|No orphan" $(LOGS)/9_finish.log
 
@@ -94,11 +102,12 @@ ci-function:
 xcheck:
 	bash scripts/xcheck.sh
 
-check-clock: $(FLOW)/7_cts.odb
+CHECK_STAGE := 7_cts
+check-clock: $(FLOW)/$(CHECK_STAGE).odb
 	for mode in func shift; do for corner in slow fast; do \
-	  CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_DB=$(FLOW)/7_cts.odb $(OPENROAD) scripts/clock_report.tcl || exit 1; \
+	  CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_DB=$< $(OPENROAD) scripts/clock_report.tcl || exit 1; \
 	done; done
-	CHECK_DB=$(FLOW)/7_cts.odb $(OPENROAD) scripts/hold_buffers.tcl
+	CHECK_DB=$< $(OPENROAD) scripts/hold_buffers.tcl
 
 scan-shift: $(FLOW)/5_scan.odb
 	bash scripts/scan_shift.sh $(FLOW)/5_scan.odb
@@ -117,9 +126,41 @@ check-floorplan: $(FLOW)/5_scan.odb
 clean-flow:
 	rm -rf $(FLOW)
 
+# Hand-off views: GDS, abstract, timing models of both corners, netlist,
+# SPEF and the mode constraints
+.PHONY: views
+views: $(FLOW)/views/wkv_engine_fast.lib
+
+$(FLOW)/views/wkv_engine_slow.lib: $(FLOW)/final.gds $(FLOW)/10_views.md5
+	VIEW_CORNER=slow $(OPENROAD) flow/views.tcl > $(LOGS)/10_views_slow.log 2>&1 || (tail -20 $(LOGS)/10_views_slow.log; exit 1)
+
+$(FLOW)/views/wkv_engine_fast.lib: $(FLOW)/views/wkv_engine_slow.lib
+	VIEW_CORNER=fast $(OPENROAD) flow/views.tcl > $(LOGS)/10_views_fast.log 2>&1 || (tail -20 $(LOGS)/10_views_fast.log; exit 1)
+	cp $(FLOW)/final.gds $(FLOW)/views/wkv_engine.gds
+
+# IR feed points at the bumps, written into the sign-off configuration
+.PHONY: bumps
+bumps: $(FLOW)/3_pdn.odb
+	CHECK_DB=$(FLOW)/3_pdn.odb $(OPENROAD) scripts/bump_sources.tcl
+	git diff --exit-code signoff/wkv_engine.bumps.toml
+
 # Full sign-off: the flow to GDS, the project's own checks, then every
-# check of signoff. Detailed routing takes about an hour on 8 threads.
-signoff: $(FLOW)/final.gds check-clock
-	bash scripts/xcheck.sh
-	bash scripts/scan_shift.sh $(FLOW)/8_route.odb
-	signoff run signoff/wkv_engine.toml -j 8
+# check of signoff in both power workloads and the scaled IR drop. Detailed
+# routing takes about an hour on 8 threads. Every step runs, and the target
+# fails at the end if any of them failed.
+SHIFT_POWER := -D power_mode=shift -D power_workload="test=scan +period_ns=2.5 +shift_edges=4400" \
+  -D power_from=shift_begin_ns -D power_to=shift_end_ns
+
+signoff: $(FLOW)/final.gds
+	status=0; \
+	$(MAKE) views || status=1; \
+	CHECK_SPEF=$(FLOW)/8_eco.spef $(MAKE) check-clock CHECK_STAGE=final || status=1; \
+	$(MAKE) bumps || status=1; \
+	bash scripts/xcheck.sh || status=1; \
+	bash scripts/scan_shift.sh $(FLOW)/final.odb || status=1; \
+	CHECK_DB=$(FLOW)/final.odb $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	signoff run signoff/wkv_engine.toml -j 8 || status=1; \
+	signoff run signoff/wkv_engine.toml -j 8 --only power,ir $(SHIFT_POWER) \
+	  --out build/signoff/wkv_engine-shift || status=1; \
+	tclsh scripts/ir_scaled.tcl || status=1; \
+	exit $$status

@@ -1,7 +1,7 @@
 # Fill, final database, DEF and GDS of wkv_engine
 source flow/config.tcl
 set ::clock_tree_built 1
-open_stage $build/8_route.odb
+open_stage $build/8_eco.odb
 set reports $build/reports
 file mkdir $reports
 
