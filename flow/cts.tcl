@@ -67,7 +67,7 @@ foreach inst [$block getInsts] {
   }
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
-      lappend macro_clocks $iterm [clock_group $iterm]
+      lappend macro_clocks $iterm [clock_group $iterm] [$iterm getNet]
       $iterm disconnect
     }
   }
@@ -145,6 +145,19 @@ insert_buffer -net clk -buffer_cell BUFx12f_ASAP7_75t_SL -location [list $x $y] 
   -buffer_name clkbuf_port -net_name clk_port
 
 # Macro clocks back on the tree, each behind its own buffer
+# Only registers whose clock comes through buffers alone from the macro's own
+# clock net qualify. A register behind a unit clock gate would hang the
+# macro on a clock that stops while its unit idles.
+proc clock_source {net} {
+  while {[$net getFirstOutput] ne "NULL"} {
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
 array set registers_of {0 {} 1 {} 2 {} 3 {}}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -153,17 +166,23 @@ foreach inst [$block getInsts] {
   }
 }
 set macro_count 0
-foreach {iterm group} $macro_clocks {
+foreach {iterm group source} $macro_clocks {
   lassign [$iterm getAvgXY] found x y
   set best ""
   set best_distance 1e30
   foreach register $registers_of($group) {
+    if {[clock_source [$register getNet]] ne $source} {
+      continue
+    }
     lassign [$register getAvgXY] found rx ry
     set distance [expr {abs($rx - $x) + abs($ry - $y)}]
     if {$distance < $best_distance} {
       set best $register
       set best_distance $distance
     }
+  }
+  if {$best eq ""} {
+    error "no register hangs from the clock net of [[$iterm getInst] getName]"
   }
   set net [$best getNet]
   foreach level {1 2} {
