@@ -58,6 +58,31 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Rotation counter clock
+# The two counter flops hang on the clock port ahead of the tree, so they
+# clock about 220 ps before the mean of the registers, and they drive the
+# scan_group port. Delay cells in front of them bring them within 30 ps of
+# that mean, where the port's budget counts from.
+set register_clocks {}
+foreach pin [all_registers -clock_pins] {
+  if {[clock_group [sta::sta_to_db_pin $pin]] >= 0} {
+    lappend register_clocks [get_property $pin arrival_max_rise]
+  }
+}
+set mean [expr {[tcl::mathop::+ {*}$register_clocks] / [llength $register_clocks]}]
+set counter_pins [get_pins -of_objects [get_cells u_clock.rotation_count*] -filter "name == CLK"]
+set counter_cell [lindex [get_cells u_clock.rotation_count*] 0]
+lassign [[sta::sta_to_db_inst $counter_cell] getLocation] x y
+set counter_delays 0
+while {[get_property [lindex $counter_pins 0] arrival_max_rise] < $mean - 30.0 && $counter_delays < 15} {
+  incr counter_delays
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $counter_pins \
+    -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
+    -buffer_name clkdelay_counter_$counter_delays -net_name clknet_counter_$counter_delays
+}
+puts [format "Rotation counter: %d delay cells, clock at %.1f ps against a register mean of %.1f ps" \
+  $counter_delays [get_property [lindex $counter_pins 0] arrival_max_rise] $mean]
+
 # Repair
 # Slew and capacitance first, then setup and hold. Cells and places are
 # recorded first, so that only the nets of new, resized
