@@ -355,12 +355,22 @@ register-port flops on ``reg_clk``.
 
 Insertion delay is at most 350 ps and skew at most 80 ps in both modes,
 measured to every flop of the four groups and to all 16 macro clock pins.
-The plan is 300 ps of insertion: about 60 ps for the root gate, 180 ps of
+The plan was 300 ps of insertion: about 60 ps for the root gate, 180 ps of
 trunk and branches on M6 and M7 in LVT buffers, and 60 ps at the leaves.
-Only one gate level lies in any clock path. The macro clock pins are placed
-to arrive 20 to 40 ps before the registers that launch into them, inside
-the skew window. The macros need 50 ps of hold (55 ps derated), and this
-keeps hold repair at their 2,314 input pins near one buffer each.
+An LVT tree reached 395 ps at the slow corner, so the tree is built from
+SLVT buffers and SLVT root gates (about 140 cells). The root gates stand
+next to the ``clk`` pin, behind one port buffer, with nothing else between
+the pin and the gates. The groups are balanced against each other by delay
+cells in front of the faster groups' root gates, and leaves that arrive
+more than 70 ps before the latest register get a delay cell of their own.
+The tree as built is described in the run record "Clock tree insertion and
+skew".
+
+The macro clock pins are placed to arrive 20 to 40 ps before the registers
+that launch into them, inside the skew window. The macros need 50 ps of
+hold (55 ps derated), and this keeps hold repair at their 2,314 input pins
+near one buffer each. Each macro clock pin has its own buffer, hung on the
+tree two levels above the nearest register of its group.
 
 There are three SDC files. The sign-off modes ``func`` and ``shift`` hold
 ``scan_en`` at 0 or 1 at its data loads (the scan flops' scan enables and

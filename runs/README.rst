@@ -90,11 +90,58 @@ changing. The records below give the causes and fixes.
      - 0.0995
      - not routed
      - 25,075
+   * - 5 tree
+     - run 5, commit e51a285 flow
+     - clock tree
+     - -1.8
+     - -1.8
+     - +9.9
+     - not routed
+     - not routed
+     - 25,367
+   * - 5 route
+     - run 5 tree
+     - detailed route, stopped after its first pass
+     - -7.6 (global route)
+     - -10.3 (global route)
+     - +10.0 (global route)
+     - 0 (routing)
+     - 16,622 after the first pass
+     - not recorded
+   * - 6
+     - commit 29c5054, SLVT loaded
+     - detailed placement
+     - -38.8
+     - -245.3
+     - not timed
+     - not recorded
+     - not routed
+     - 25,004
+   * - 6 tree
+     - run 6, commit e8c386b flow
+     - clock tree
+     - +0.5
+     - 0
+     - +6.7
+     - not routed
+     - not routed
+     - 25,417
+   * - 6 route
+     - run 6 tree
+     - detailed route, signoff run A
+     - +26.1 (registers), -970 (scan_en bound)
+     - -13,620 (scan_en bound)
+     - -2.3 (func, SS), -174 (shift ports)
+     - 0 (routing)
+     - 0
+     - 9,731 cells, 54.4% utilization
 
 Overflow is the global placer's final density overflow (0.0995 in run 5,
 where global placement ended at +21 ps), or the global router's where the
-row says so. No run has finished detailed routing, so there is no DRC
-count of a routed database.
+row says so. Run 6's route row gives signoff's figures (run A) at SS with
+extracted parasitics: register paths and the 1 ns bound of ``scan_en``
+apart. Its DRC count is that of the kit's deck outside the rules that
+stock blocks break too.
 
 Records:
 
@@ -107,3 +154,7 @@ Records:
 - scan_shift.rst: the scan shift simulation on run 5's stitched database
 - clock_tree_route.rst: the reworked clock tree, global routing and the
   unfinished detailed route
+- clock_tree_insertion.rst: root gates at the pin, SLVT tree, group balance
+  and skew window (runs 5 and 6)
+- route_signoff.rst: run 6 to GDS, the first full sign-off and the ECO
+  stage

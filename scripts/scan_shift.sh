@@ -26,19 +26,21 @@ grep -E "^Scan flops" "$out/openroad.log"
 [ "$(wc -l < "$out/chains.txt")" -eq 16 ] || fail "chain table incomplete"
 
 # Cell models
-# The kit has Verilog for the RVT cells only, so the LVT cells are run-time
-# copies under their own names. Flop outputs get 10 ps. The flops behind the
-# lane and token-shift gates see their clock a few zero-delay steps after the
-# others, and the delay keeps the shift from resting on the order of those
-# steps.
+# The kit has Verilog for the RVT cells only, so the LVT and SLVT cells,
+# fill among them, are run-time copies under their own names. Flop outputs
+# get 10 ps. The flops behind the lane and token-shift gates see their clock
+# a few zero-delay steps after the others, and the delay keeps the shift
+# from resting on the order of those steps.
 kit=$FLOW_HOME/platforms/asap7/verilog/stdcell
-for file in "$kit"/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_TT_201020.v; do
-  [ -f "$file" ] || fail "no cell model $file"
-  sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' "$file" > "$models/$(basename "$file" .v)_as_LVT.v"
-done
 [ -f "$kit/asap7sc7p5t_SEQ_RVT_TT_220101.v" ] || fail "no flop model"
 sed -E 's/^(\s*)buf \((QN?), /\1buf #(0.01) (\2, /' "$kit/asap7sc7p5t_SEQ_RVT_TT_220101.v" > "$models/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 grep -q 'buf #(0.01) (QN, ' "$models/asap7sc7p5t_SEQ_RVT_TT_220101.v" || fail "flop output delay not applied"
+for file in "$kit"/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_TT_201020.v "$models/asap7sc7p5t_SEQ_RVT_TT_220101.v" "$kit/empty.v"; do
+  [ -f "$file" ] || fail "no cell model $file"
+  for flavour in L SL; do
+    sed "s/_ASAP7_75t_R\\b/_ASAP7_75t_$flavour/g" "$file" > "$models/$(basename "$file" .v)_as_$flavour.v"
+  done
+done
 
 macros=$(jq -r '.macros[] | "tb/models/" + . + ".sv"' design.json)
 

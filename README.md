@@ -9,54 +9,75 @@ the WKV recurrence with all 24 layers' state in its own memories, and sends
 the receptance-gated results out in BF16. It is one flat block in ASAP7 at
 900 MHz with 13 SRAM macros and staggered-shift scan.
 
-![Placed wkv_engine](runs/place.png)
+![Routed wkv_engine](runs/final.png)
 
-The design is **not signed off**. The RTL, the reference model, the
-testbench and the flow through detailed placement are complete at full
-size. A reworked clock tree and global routing have run; detailed routing,
-GDS and the full sign-off run are open.
+The design is **not signed off**. It has been taken through the whole
+flow to GDS once (run 6) and through a first full `signoff` run, which
+ended in SIGNOFF FAIL. The routed block has no DRC or router violation and
+meets setup at SS on every register path, and its clock tree meets the
+insertion and skew targets. The sign-off run found a functional fault that
+the flow introduced (the input memories' clocks were hung below a unit
+clock gate), a 9,300-load `scan_en` buffer chain that misses its 1 ns
+bound, and constraint faults in the shift mode. The first and the last
+are fixed in the flow scripts since, but no sign-off run has yet been made
+on a corrected database.
 
 ## Targets and results
 
-Figures from commit 7efec68 (bench and flow) unless a row says
-otherwise. Timing at placement uses ideal clocks and estimated wires, so it
-is a trial figure, not a sign-off one.
+Figures from run 6: the RTL of commit 29c5054 and the flow of commit
+e8c386b, routed, with `signoff` run A on its final database (see
+`runs/route_signoff.rst`). The rows that come from the bench are from
+commit ee56df8.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
 | token-layer, weight stream never stalling | at most 14,400 cycles | 14,370 | bench `test=workload` | met |
 | tail, last weight beat to last output beat | at most 40 cycles | 29 | bench `test=workload` | met |
-| core clock at SS, 0.63 V, 100 C | 1,111 ps | WNS -6.8 ps at placement, TNS -10.8 ps | flow `6_place` | open (not routed) |
-| hold at FF, both modes | no violation | +10.0 ps on global routes after repair (func, flow estimate) | `runs/clock_tree_route.rst` | open (not signed off) |
-| clock insertion, both modes | at most 350 ps | 404.6 ps in func and in shift at SS (137.6 ps before the root gate) | `scripts/clock_report.tcl` on the trial tree | missed |
-| clock skew, both modes | at most 80 ps | 81.5 ps in func at SS, 35.9 to 72.9 ps on the shift clocks | `scripts/clock_report.tcl` on the trial tree | missed by 1.5 ps in func |
-| SLVT share | at most 35% of cells | 0% | flow `6_place` | met |
-| hold buffers | under 10% of cell area | 1.50% (1,988 buffers, 144.9 um2) after the tree | `scripts/hold_buffers.tcl` on the trial tree | met before routing |
-| aspect ratio | 1.5:1 | 1.50 (264.8 x 176.6 um core) | flow `2_floorplan` | met |
-| utilization | 52% | 53.4% placed | flow `6_place` | see note |
+| core clock at SS, 0.63 V, 100 C | 1,111 ps | +26.1 ps on every register path; -970 ps on the 1 ns bound of `scan_en` | signoff run A | open (`scan_en` chain) |
+| hold at FF, both modes | no violation | func +0.5 ps at FF, -2.3 ps at SS on `scan_in[13]`; shift -130 ps at FF at the stream ports, constrained against the wrong clock | signoff run A | open (shift constraints fixed since) |
+| clock insertion, both modes | at most 350 ps | 311.8 ps in func and in shift at SS | `scripts/clock_report.tcl`, routed parasitics | met |
+| clock skew, both modes | at most 80 ps | 76.0 ps in func, 36.9 to 61.8 ps on the shift clocks at SS | `scripts/clock_report.tcl`, routed parasitics | met |
+| SLVT share | at most 35% of cells | 1.0% (the clock tree) | `scripts/check_floorplan.tcl` after the tree | met |
+| hold buffers | under 10% of cell area | 2.92% after the tree | `scripts/hold_buffers.tcl` | met |
+| aspect ratio | 1.5:1 | 1.50 (264.7 x 176.6 um core, 266.9 x 178.7 um die) | signoff run A | met |
+| utilization | 52% | 54.4% routed | signoff run A | see note |
 | pin sides, macro orientation | as specified | as specified | `scripts/check_floorplan.tcl` | met |
-| scan | 16 chains in four groups | 16 chains, four per group, all shift correctly | flow `5_scan`, `scripts/scan_shift.sh` | met on the placed database |
-| scan group balance (plan) | largest at most 1.3 times smallest | 4.0 | flow `5_scan` | missed |
-| signal layers | M1 to M7 | global routing on M2 to M7 with no overflow; detailed routing unfinished | `runs/clock_tree_route.rst` | open |
-| static IR drop, both modes | at most 3% at 1.25 times the heavier workload | not run yet | | open |
-| size | about 51,000 placed cells | 65,652 placed cells, taps aside | flow `6_place` | 29% over |
+| scan | 16 chains in four groups | 16 chains, four per group, all shift correctly | `scripts/scan_shift.sh` | met on the stitched database |
+| scan group balance (plan) | largest at most 1.3 times smallest | 1.22 (2,100, 2,083, 2,537, 2,467 flops) | flow `5_scan` | met |
+| signal layers | M1 to M7 | M2 to M7, nothing above | signoff run A (routing) | met |
+| DRC, LVS | no class of error beyond a stock block's | 0 violations (42,701 markers in rules that stock blocks break), LVS by connectivity | signoff run A | met |
+| static IR drop, both modes | at most 3% at 1.25 times the heavier workload | not measured, because the workload failed on the final netlist | signoff run A | open |
+| size | about 51,000 placed cells | 70,131 placed cells, 62,570 synthesized | signoff run A | 37% over the placed estimate |
 
 The core was sized at 52% utilization with a 6% allowance for scan, the
-clock tree and repair. Scan alone took about 7%, so the placed design sits
-above 52%.
+clock tree and repair. Scan alone took about 7%, so the routed design sits
+at 54.4%.
+
+## RTL freeze
+
+The RTL is frozen at commit 29c5054. Later RTL changes need a reason from
+a report, a review or a failing test. At that commit the block measures a
+266.9 x 178.7 um die with a 264.7 x 176.6 um core, 54.4% utilization
+routed, 62,570 synthesized cells and 70,131 placed cells besides taps
+(run 6).
+
+## Closed and open
 
 What is closed: the specification (`doc/`), the bit-exact reference model,
-the RTL at LANES = 8, the self-checking testbench (eleven runs, 24 s),
-coverage (99% of lines, 98% of branches) and mutants (28 of 30, 20 of 20
-in control logic), the four-state reset check, the constraints of both
-modes with `signoff`'s early checks passing on the placed database, the
-flow through placement with the trial timing target (WNS no worse than
--56 ps) met, and the scan shift simulation through all 16 chains of the
-placed database. What is open is listed in `signoff/pending` and in
-`runs/`: the clock tree targets, detailed routing, GDS, the hand-off views,
-IR drop, the full sign-off in both modes and the scan group balance. The
-clock-tree figures come from a trial tree on run 4's placement, measured
-on placement-estimated wires.
+the RTL at LANES = 8 with the scan groups balanced, the self-checking
+testbench (eleven runs), coverage (99% of lines, 98% of branches) and
+mutants (28 of 30, 20 of 20 in control logic), the four-state reset check,
+the flow to GDS with no DRC or router violation, the clock tree targets on
+routed parasitics, and the scan shift simulation through all 16 chains.
+
+What is open is listed in `signoff/pending` and in `runs/`: the corrected
+database's sign-off (the macro clock fix, the rotation counter's clock and
+the slew repair are in the ECO stage, which has not yet been signed off),
+the `scan_en` buffer tree, power and IR in both workloads and the scaled
+IR check, the register matching of the reciprocal unit in `rtl`, the
+hand-off views (`make views`, written but not yet run), and the
+utilization above 52%. The block is flat, so no flat-timing check across a
+hierarchy applies.
 
 ## Repository
 
@@ -88,15 +109,17 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs `signoff` on the lock, design, bench, coverage and mutants, the
 four-state reset check, the flow through global placement and scan, the
-flow's constraint and floorplan checks, and `signoff`'s early checks on the
+flow's constraint and floorplan checks, `signoff`'s early checks on the
 placed database in both modes, and the scan shift simulation on the
 stitched database. From a fresh clone of commit cc0bdac with an empty
 HOME, `.ci/run` passed in about 26 minutes while other runs shared the
-machine, before the scan shift simulation (about 2 minutes) joined it. That
-is over the 20 minutes that CI aims at. Most of it is mutants (about 6
-minutes), synthesis and global placement.
+machine, over the 20 minutes that CI aims at. Most of it is mutants,
+synthesis and global placement.
 
 `make place` builds the flow to detailed placement in `build/flow`, and
-`make signoff` (open) will rebuild every result to GDS and run the full
-sign-off. A stage is rebuilt when the content of its scripts or inputs
-changes.
+`make signoff` rebuilds every result to GDS (the ECO stage included),
+writes the hand-off views, and runs the project's checks and `signoff` in
+both power workloads. Run 6 took about 18 minutes to placement, 7 for the
+clock tree, 20 for global routing and repair and 80 for detailed routing
+on 8 threads, and `signoff` run A took 76 minutes. A stage is rebuilt when
+the content of its scripts or inputs changes.
