@@ -157,3 +157,43 @@ picture was made. OpenROAD's heat maps (routing congestion and the RUDY
 estimate) stay empty in a batch session (GUI-0066), so the per-layer
 table above stands in for the map. No IR map exists either, because run A
 could not measure power.
+
+ECO stage on run 6
+------------------
+
+``flow/eco.tcl`` (as committed in 913b6c2, before the rotation-counter
+step) ran on run 6's routed database with its extraction. It moved the
+three input memories' clock chains from below the token shift's unit gate
+to the net in front of it, repaired one slew violation (two buffers) and
+19 hold endpoints, and found no setup violation. 64 nets lost their wires
+and were routed again, but the detailed router still swept the whole block:
+313 violations after its first pass, 0 after the fifth, 74 minutes in all.
+The session then ended with a segmentation fault, after it had written the
+database, the SPEF and the timing reports, so ``make eco`` reports a
+failure on this run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flow's extraction
+     - Before the ECO
+     - After
+   * - setup WNS (ps)
+     - +26.1
+     - +22.7
+   * - hold WNS (ps)
+     - -1.2
+     - -12.6
+   * - hold TNS (ps)
+     - -1.2
+     - -1,761.9
+
+The new hold misses are at the input memories' write-data pins, for
+example::
+
+    u_token_shift.memories[0].u_input.u_macro/wd_in[77] (fakeram_256x128)  231.44  218.84  -12.60 (VIOLATED)
+
+Moving the memories' clocks changed their arrival, but the moved pins had
+no parasitics in the loaded SPEF, so the hold repair that followed saw the
+old timing and left them. The ECO stage needs the moved clock nets
+estimated before its repair, or a second hold round on the new extraction.

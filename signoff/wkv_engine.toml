@@ -1,4 +1,4 @@
-include = ["signoff/wkv_engine.limits.toml", "signoff/wkv_engine.bumps.toml"]
+include = ["signoff/wkv_engine.limits.toml", "signoff/wkv_engine.bumps.toml", "signoff/wkv_engine.$power_mode.toml"]
 design = "design.json"
 patience = 4
 
@@ -109,7 +109,9 @@ reason = "the register map has no writable field in write-data bits 2 to 7 and 1
 
 # Power and IR workloads
 # The main run takes the functional workload. The shift workload is run as
-# a variant of this configuration:
+# a variant of this configuration, which also takes the idle SRAM power of
+# signoff/wkv_engine.shift.toml in place of the full-access power of
+# signoff/wkv_engine.func.toml:
 #   signoff run signoff/wkv_engine.toml -D power_mode=shift \
 #     -D power_workload="test=scan +period_ns=2.5 +shift_edges=4400" \
 #     -D power_from=shift_begin_ns -D power_to=shift_end_ns

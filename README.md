@@ -12,29 +12,29 @@ the receptance-gated results out in BF16. It is one flat block in ASAP7 at
 ![Routed wkv_engine](runs/final.png)
 
 The design is **not signed off**. It has been taken through the whole
-flow to GDS once (run 6) and through a first full `signoff` run, which
-ended in SIGNOFF FAIL. The routed block has no DRC or router violation and
-meets setup at SS on every register path, and its clock tree meets the
-insertion and skew targets. The sign-off run found a functional fault that
-the flow introduced (the input memories' clocks were hung below a unit
-clock gate), a 9,300-load `scan_en` buffer chain that misses its 1 ns
-bound, and constraint faults in the shift mode. The first and the last
-are fixed in the flow scripts since, but no sign-off run has yet been made
-on a corrected database.
+flow to GDS once (run 6), through a first full `signoff` run (run A,
+SIGNOFF FAIL) and, after an ECO round on the routed database, through a
+second run of the layout, logic, timing and power checks (run B). The
+routed block has no DRC or router violation, meets setup at SS on every
+register path and meets the clock-tree targets. Open are a 9,300-load
+`scan_en` buffer chain that misses its 1 ns bound, hold at FF on the input
+memories' write data after the ECO round, and the rotation counter's
+clock at the port (fixed in the ECO stage after run 6's round).
 
 ## Targets and results
 
 Figures from run 6: the RTL of commit 29c5054 and the flow of commit
-e8c386b, routed, with `signoff` run A on its final database (see
-`runs/route_signoff.rst`). The rows that come from the bench are from
-commit ee56df8.
+e8c386b, routed, then one round of the ECO stage of commit 913b6c2, with
+`signoff` runs A (before the ECO round, every check) and B (after it,
+layout, logic, timing and power checks), as recorded in
+`runs/route_signoff.rst`. The bench rows are from commit ee56df8.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
 | token-layer, weight stream never stalling | at most 14,400 cycles | 14,370 | bench `test=workload` | met |
 | tail, last weight beat to last output beat | at most 40 cycles | 29 | bench `test=workload` | met |
-| core clock at SS, 0.63 V, 100 C | 1,111 ps | +26.1 ps on every register path; -970 ps on the 1 ns bound of `scan_en` | signoff run A | open (`scan_en` chain) |
-| hold at FF, both modes | no violation | func +0.5 ps at FF, -2.3 ps at SS on `scan_in[13]`; shift -130 ps at FF at the stream ports, constrained against the wrong clock | signoff run A | open (shift constraints fixed since) |
+| core clock at SS, 0.63 V, 100 C | 1,111 ps | +22.7 ps on every register path; -970 ps on the 1 ns bound of `scan_en` | signoff run B | open (`scan_en` chain) |
+| hold at FF, both modes | no violation | -12.6 ps at FF in both modes at the input memories' write data (294 endpoints); +7.6 ps at SS | signoff run B | open |
 | clock insertion, both modes | at most 350 ps | 311.8 ps in func and in shift at SS | `scripts/clock_report.tcl`, routed parasitics | met |
 | clock skew, both modes | at most 80 ps | 76.0 ps in func, 36.9 to 61.8 ps on the shift clocks at SS | `scripts/clock_report.tcl`, routed parasitics | met |
 | SLVT share | at most 35% of cells | 1.0% (the clock tree) | `scripts/check_floorplan.tcl` after the tree | met |
@@ -70,13 +70,13 @@ mutants (28 of 30, 20 of 20 in control logic), the four-state reset check,
 the flow to GDS with no DRC or router violation, the clock tree targets on
 routed parasitics, and the scan shift simulation through all 16 chains.
 
-What is open is listed in `signoff/pending` and in `runs/`: the corrected
-database's sign-off (the macro clock fix, the rotation counter's clock and
-the slew repair are in the ECO stage, which has not yet been signed off),
-the `scan_en` buffer tree, power and IR in both workloads and the scaled
-IR check, the register matching of the reciprocal unit in `rtl`, the
-hand-off views (`make views`, written but not yet run), and the
-utilization above 52%. The block is flat, so no flat-timing check across a
+What is open is listed in `signoff/pending` and in `runs/`: the `scan_en`
+buffer tree, the input memories' hold after the ECO round, the rotation
+counter's clock (in the ECO stage since, not yet run), the eleven bench
+runs on the ECO netlist, the register matching of the reciprocal unit in
+`rtl`, the ECO stage's crash at its end (after writing its results), the
+hand-off views (`make views`, written but not yet run), a congestion
+picture, and the utilization above 52%. The block is flat, so no flat-timing check across a
 hierarchy applies.
 
 ## Repository
