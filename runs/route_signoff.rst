@@ -197,3 +197,48 @@ Moving the memories' clocks changed their arrival, but the moved pins had
 no parasitics in the loaded SPEF, so the hold repair that followed saw the
 old timing and left them. The ECO stage needs the moved clock nets
 estimated before its repair, or a second hold round on the new extraction.
+
+Power and IR drop after the ECO round
+-------------------------------------
+
+``signoff run --only power,ir`` in both workloads on the ECO database, with
+the feed points of ``signoff/wkv_engine.bumps.toml`` (nine points along
+each bump's pad on its rail's M9 strap) and the SRAM power of each
+workload:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Power (mW)
+     - of it macros (mW)
+     - VDD drop
+     - VSS drop
+     - At 1.25 x 81.9 mW
+   * - functional (``test=workload``, 94 to 47,962 ns)
+     - 81.9
+     - 58.1
+     - 3.10%
+     - 4.85%
+     - 6.06%
+   * - shift (``test=scan``, 4,400 edges at 2.5 ns)
+     - 13.0
+     - 6.6
+     - 0.44%
+     - 0.70%
+     - 5.56%
+
+Both workloads now pass on the final netlist, which shows the ECO round's
+macro clock fix in simulation. The worst drop sits at the results memory
+(147, 163 um) near the north edge. Three things weigh on the figure and
+are open: the VSS array has 15 bumps against VDD's 24, because both
+arrays start from the die's centre and the VSS offset of 25 um in both
+directions leaves a row and a column off the die; the kit's fakeram
+Liberty already gives the macros 40.7 mW of their own, to which the
+specification's 17.4 mW is added, so the macro power is counted about
+twice; and the M9 straps are 1.6 um wide. The last ``scripts/ir_scaled.tcl``
+run gives::
+
+    Mode     Power mW     Drop %   At 1.25x %
+    func        81.89      4.848        6.060
+    shift       12.97      0.705        5.564

@@ -18,7 +18,8 @@ second run of the layout, logic, timing and power checks (run B). The
 routed block has no DRC or router violation, meets setup at SS on every
 register path and meets the clock-tree targets. Open are a 9,300-load
 `scan_en` buffer chain that misses its 1 ns bound, hold at FF on the input
-memories' write data after the ECO round, and the rotation counter's
+memories' write data after the ECO round, static IR drop (4.85% on VSS
+at the functional workload against 2.4%), and the rotation counter's
 clock at the port (fixed in the ECO stage after run 6's round).
 
 ## Targets and results
@@ -46,7 +47,7 @@ layout, logic, timing and power checks), as recorded in
 | scan group balance (plan) | largest at most 1.3 times smallest | 1.22 (2,100, 2,083, 2,537, 2,467 flops) | flow `5_scan` | met |
 | signal layers | M1 to M7 | M2 to M7, nothing above | signoff run A (routing) | met |
 | DRC, LVS | no class of error beyond a stock block's | 0 violations (42,701 markers in rules that stock blocks break), LVS by connectivity | signoff run A | met |
-| static IR drop, both modes | at most 3% at 1.25 times the heavier workload | not measured, because the workload failed on the final netlist | signoff run A | open |
+| static IR drop, both modes | at most 3% at 1.25 times the heavier workload | 6.06% (func) and 5.56% (shift) scaled to 102.4 mW; 4.85% on VSS at the functional workload's own 81.9 mW, 0.70% in shift at 13.0 mW | signoff power and IR in both workloads after run B, `scripts/ir_scaled.tcl` | missed |
 | size | about 51,000 placed cells | 70,131 placed cells, 62,570 synthesized | signoff run A | 37% over the placed estimate |
 
 The core was sized at 52% utilization with a 6% allowance for scan, the
@@ -74,7 +75,8 @@ What is open is listed in `signoff/pending` and in `runs/`: the `scan_en`
 buffer tree, the input memories' hold after the ECO round, the rotation
 counter's clock (in the ECO stage since, not yet run), the eleven bench
 runs on the ECO netlist, the register matching of the reciprocal unit in
-`rtl`, the ECO stage's crash at its end (after writing its results), the
+`rtl`, the ECO stage's crash at its end (after writing its results), IR drop
+in the functional workload and the scaled IR check, the
 hand-off views (`make views`, written but not yet run), a congestion
 picture, and the utilization above 52%. The block is flat, so no flat-timing check across a
 hierarchy applies.
