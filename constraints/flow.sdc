@@ -79,9 +79,5 @@ set_false_path -hold -from [get_ports {rst_n reg_rst_n scan_en}]
 
 # Scan enables
 # scan_en changes only while clk is stopped, and the sign-off modes hold
-# every SE pin by case analysis, so the flow builds no timed tree to them.
-# The flops become scan flops after global placement.
-set scan_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == SE"]
-if {[llength $scan_enables]} {
-  set_false_path -from [get_ports scan_en] -to $scan_enables
-}
+# every SE pin by case analysis. The 1 ns bound above reaches the scan
+# enables too, so that the flow sees and repairs the scan_en tree.

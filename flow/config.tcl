@@ -117,3 +117,73 @@ proc clock_group {iterm} {
   }
   return -1
 }
+
+# Rotation counter clock
+# The two counter flops hang on the clock port ahead of the tree and drive
+# the scan_group port, whose budget counts from the registers' mean clock
+# arrival. BUFx2 delay cells go in front of them, named after prefix, until
+# they clock within 30 ps of that mean; after_each runs after each cell.
+proc delay_counter_clock {prefix after_each} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set register_clocks {}
+  foreach pin [all_registers -clock_pins] {
+    if {[clock_group [sta::sta_to_db_pin $pin]] >= 0} {
+      lappend register_clocks [get_property $pin arrival_max_rise]
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$register_clocks] / [llength $register_clocks]}]
+  set counter_pins [get_pins -of_objects [get_cells u_clock.rotation_count*] -filter "name == CLK"]
+  lassign [[sta::sta_to_db_inst [lindex [get_cells u_clock.rotation_count*] 0]] getLocation] x y
+  set count 0
+  while {[get_property [lindex $counter_pins 0] arrival_max_rise] < $mean - 30.0 && $count < 15} {
+    incr count
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $counter_pins \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
+    eval $after_each
+  }
+  puts [format "Rotation counter: %d delay cells, clock at %.1f ps against a register mean of %.1f ps" \
+    $count [get_property [lindex $counter_pins 0] arrival_max_rise] $mean]
+}
+
+# Routed database, its extraction and the timing on it
+# The database is written first, because extraction drops the router's
+# patches. The SPEF is read at both corners.
+proc write_routed {stage prefix} {
+  set reports $::build/reports
+  write_db $::build/$stage.odb
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $::build/$stage.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::build/$stage.spef
+  }
+  report_worst_slack -max
+  report_tns -max
+  report_worst_slack -min
+  report_tns -min
+  report_checks -path_delay max -scenes slow -group_path_count 40 -endpoint_path_count 1 \
+    -format end > $reports/${prefix}_setup_endpoints.txt
+  report_checks -path_delay min -scenes fast -group_path_count 40 -endpoint_path_count 1 \
+    -format end > $reports/${prefix}_hold_endpoints.txt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+# One buffer in front of the given input pins, at the mean of their places
+proc buffer_loads {iterms cell buffer_name net_name} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set pins {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $iterms]
+  insert_buffer -buffer_cell $cell -load_pins $pins \
+    -location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]] \
+    -buffer_name $buffer_name -net_name $net_name
+}

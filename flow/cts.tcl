@@ -192,6 +192,7 @@ foreach {iterm group source} $macro_clocks {
     }
     set net [[$driver findITerm A] getNet]
   }
+  set macro_register($iterm) $best
   incr macro_count
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL] clkbuf_macro_$macro_count]
   set macro_net [odb::dbNet_create $block clknet_macro_$macro_count]
@@ -274,9 +275,23 @@ for {set round 1} {$round <= 4} {incr round} {
   set last_arrival [tcl::mathfunc::max {*}[dict values $arrivals]]
   set early_by_net {}
   dict for {iterm arrival} $arrivals {
-    if {$arrival < $last_arrival - $window} {
-      dict lappend early_by_net [$iterm getNet] $iterm
+    if {$arrival >= $last_arrival - $window} {
+      continue
     }
+    # A macro pin gets a delay cell only while the cell's 25 ps still leave
+    # it ahead of the register that it hangs beside, so that no delay cell
+    # clocks a macro after the registers that launch into it (run 6 left the
+    # high banks and the first state memory about 43 ps after theirs). The
+    # skew limit comes first: a macro may so end less than the plan's 20 ps
+    # ahead.
+    if {[info exists macro_register($iterm)] &&
+        $arrival > [clock_arrival $macro_register($iterm)] - 25.0} {
+      puts [format "Skew round %d: %s/%s kept at %.1f ps, its register at %.1f ps" $round \
+        [[$iterm getInst] getName] [[$iterm getMTerm] getName] $arrival \
+        [clock_arrival $macro_register($iterm)]]
+      continue
+    }
+    dict lappend early_by_net [$iterm getNet] $iterm
   }
   puts [format "Skew round %d: latest %.1f ps, %d nets with sinks before %.1f ps" \
     $round $last_arrival [dict size $early_by_net] [expr {$last_arrival - $window}]]
@@ -284,28 +299,22 @@ for {set round 1} {$round <= 4} {incr round} {
     break
   }
   dict for {net iterms} $early_by_net {
-    set pins {}
-    set x 0.0
-    set y 0.0
-    foreach iterm $iterms {
-      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      lassign [$iterm getAvgXY] found pin_x pin_y
-      set x [expr {$x + $pin_x}]
-      set y [expr {$y + $pin_y}]
-    }
-    set count [llength $iterms]
     set cell BUFx2_ASAP7_75t_L
-    if {$count > 8} {
+    if {[llength $iterms] > 8} {
       set cell BUFx4_ASAP7_75t_L
     }
     incr skew_count
-    insert_buffer -buffer_cell $cell -load_pins $pins \
-      -location [list [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]] \
-      -buffer_name clkskew_$skew_count -net_name clknet_skew_$skew_count
+    buffer_loads $iterms $cell clkskew_$skew_count clknet_skew_$skew_count
   }
   estimate_parasitics -placement
 }
 puts "Skew window: $skew_count delay buffers"
+
+# Rotation counter clock
+# The two counter flops hang on the clock port ahead of the tree, so they
+# clock about 220 ps before the mean of the registers.
+delay_counter_clock clkdelay_counter {estimate_parasitics -placement}
+
 detailed_placement
 global_connect
 

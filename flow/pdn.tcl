@@ -18,9 +18,12 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Bump array
-# Each rail has bumps at 50 um pitch, VSS offset by 25 um from VDD in both
-# directions, centred on the die. The M8 and M9 straps of a rail run under
-# its rows and columns of bumps. A strap offset counts to its centre.
+# Each rail has bumps at 50 um pitch. Both rails share the bump rows and
+# alternate along them, VSS 25 um to the right of VDD, so that each rail
+# reaches the top and bottom edges alike; with VSS offset in both directions
+# it had only three rows against VDD's four. The array is centred on the die.
+# The M9 straps of a rail run under its columns of bumps. A strap offset
+# counts to its centre.
 set bump_x [expr {fmod($die_width / 2, 50.0)}]
 set bump_y [expr {fmod($die_height / 2, 50.0)}]
 if {$bump_x > 25.0} {
@@ -30,7 +33,7 @@ if {$bump_y > 25.0} {
   set bump_y [expr {$bump_y - 25.0}]
 }
 set bumps [open $build/bumps.txt w]
-foreach {net x0 y0} [list VDD $bump_x $bump_y VSS [expr {$bump_x + 25.0}] [expr {$bump_y + 25.0}]] {
+foreach {net x0 y0} [list VDD $bump_x $bump_y VSS [expr {$bump_x + 25.0}] $bump_y] {
   for {set x $x0} {$x < $die_width} {set x [expr {$x + 50.0}]} {
     for {set y $y0} {$y < $die_height} {set y [expr {$y + 50.0}]} {
       puts $bumps [format "%s M9 %.3f %.3f" $net $x $y]
@@ -41,18 +44,26 @@ close $bumps
 
 # Core grid
 # Rails on M1 and M2, M5 and M6 straps as the platform lays them, M7 at twice
-# their pitch, and 1.6 um straps on M8 and M9 under the bumps. The pins for
-# the level above are the M9 straps.
+# their pitch. M8 and M9 carry each rail in bundles of three 1.8 um straps
+# 4 um apart (pdngen drops a strap placed 3 um from another without a
+# message), since the deck allows at most 2 um of width and M9 is thin:
+# a single 1.6 um strap under each bump column left the functional workload
+# at 3.1% (VDD) and 4.9% (VSS) of drop in run 6. The M9 bundles lie under
+# the bump columns, the M8 bundles under the bump rows (VDD) and halfway
+# between them (VSS). The pins for the level above are the M9 straps.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 23.4 -pitch 50 -starts_with POWER \
-  -offset [expr {$bump_y - $core_y}]
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50 -starts_with POWER \
-  -offset [expr {$bump_x - $core_x}]
+set strap_width 1.8
+foreach shift {-4.0 0.0 4.0} {
+  add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing [expr {25.0 - $strap_width}] \
+    -pitch 50 -starts_with POWER -offset [expr {$bump_y - $core_y + $shift}]
+  add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing [expr {25.0 - $strap_width}] \
+    -pitch 50 -starts_with POWER -offset [expr {$bump_x - $core_x + $shift}]
+}
 
 # Vias
 # Cut pitches of 78 nm between M6 and M7 and 114 nm between M8 and M9 keep

@@ -4,6 +4,52 @@ open_stage $build/5_scan.odb
 set reports $build/reports
 file mkdir $reports
 
+# scan_en tree
+# scan_en reaches about 9,300 scan enables and the clock gates' test
+# enables. repair_design buffers a net of that size as a chain: in run 6,
+# twenty BUFx16 and BUFx24 cells, 1.97 ns from the port to the last, against
+# the 1 ns bound on scan_en. A tree is planted first instead: a BUFx12f for
+# each tile of a 12 x 8 grid over the core, driving the enables in the tile,
+# then a BUFx16f for each tile of a 3 x 2 grid, driving those, and a BUFx24
+# at the middle of the six, on the port buffer's net. Each buffer stands at
+# the mean of its loads.
+proc plant_tree {net columns rows cell prefix} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set tile_width [expr {double([$core dx]) / $columns}]
+  set tile_height [expr {double([$core dy]) / $rows}]
+  set tiles {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set column [expr {min($columns - 1, max(0, int(($x - [$core xMin]) / $tile_width)))}]
+    set row [expr {min($rows - 1, max(0, int(($y - [$core yMin]) / $tile_height)))}]
+    dict lappend tiles [list $column $row] $iterm
+  }
+  set count 0
+  dict for {tile iterms} $tiles {
+    incr count
+    buffer_loads $iterms $cell ${prefix}_$count ${prefix}_net_$count
+  }
+  return $count
+}
+set scan_enable_nets {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    dict set scan_enable_nets [[[$inst findITerm SE] getNet] getName] 1
+  }
+}
+if {[dict size $scan_enable_nets] != 1} {
+  error "scan enables on [dict size $scan_enable_nets] nets, expected one"
+}
+set scan_enable_net [[ord::get_db_block] findNet [lindex [dict keys $scan_enable_nets] 0]]
+puts "scan_en tree: [llength [$scan_enable_net getITerms]] pins on [$scan_enable_net getName]"
+puts "scan_en tree: [plant_tree $scan_enable_net 12 8 BUFx12f_ASAP7_75t_L scan_en_leaf] leaf buffers"
+puts "scan_en tree: [plant_tree $scan_enable_net 3 2 BUFx16f_ASAP7_75t_L scan_en_branch] branch buffers"
+puts "scan_en tree: [plant_tree $scan_enable_net 1 1 BUFx24_ASAP7_75t_L scan_en_root] root buffer"
+
 # Slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design
@@ -25,6 +71,8 @@ report_checks -path_delay max -scenes slow -group_path_count 40 -endpoint_path_c
 report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 \
   -fields {slew capacitance fanout} -digits 1 > $reports/place_setup_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -scenes slow -from [get_ports scan_en] -digits 1 \
+  > $reports/place_scan_en.txt
 report_design_area
 report_cell_usage -file $reports/place_cells.txt
 

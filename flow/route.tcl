@@ -7,22 +7,34 @@ file mkdir $reports
 
 # Global route
 # Without -allow_congestion the router stops on any overflow, so detailed
-# routing only starts from a clean global route.
-set_global_routing_layer_adjustment M2-M7 0.25
+# routing only starts from a clean global route. Run 6 used 0.25 on every
+# layer: global routing put 26% of M2's tracks and 23% of M3's in use
+# against 3% of M5's, and most of detailed routing's 16,830 first-pass
+# violations were on M2 (80 minutes in all). With 0.6 on M2, 0.5 on M3 and
+# 0.15 above, the same tree stage's database routed globally with no
+# overflow, 35% fewer wires on M2, twice as many on M5, the same total
+# length, and 11 ps better setup.
+set_global_routing_layer_adjustment M2 0.6
+set_global_routing_layer_adjustment M3 0.5
+set_global_routing_layer_adjustment M4-M7 0.15
 global_route -congestion_report_file $reports/route_congestion.rpt -verbose
 
 # Repair on global routes
 # Wire parasitics from the global routes cost setup and hold against the
 # placement estimate, so both are repaired again and the changed nets routed
-# incrementally.
+# incrementally. The margins are for the change to routed wires: in run 6,
+# with no slew margin and 10 ps of hold margin here, the routed database
+# had six pins over the slew limit and hold at -1.2 ps, which cost the ECO
+# stage a detailed route of 74 minutes for 21 buffers.
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 report_tns -min
 global_route -start_incremental
+repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 20
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
 global_connect
@@ -45,23 +57,4 @@ if {[check_antennas -report_file $reports/route_antennas.txt]} {
   check_antennas -report_file $reports/route_antennas.txt
 }
 
-write_db $build/8_route.odb
-
-# Timing on extracted parasitics
-# The database is written first, because extraction drops the router's
-# patches.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/8_route.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/8_route.spef
-}
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
-report_checks -path_delay max -scenes slow -group_path_count 40 -endpoint_path_count 1 \
-  -format end > $reports/route_setup_endpoints.txt
-report_checks -path_delay min -scenes fast -group_path_count 40 -endpoint_path_count 1 \
-  -format end > $reports/route_hold_endpoints.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+write_routed 8_route route

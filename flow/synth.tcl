@@ -18,8 +18,11 @@ hierarchy -check -top $design
 
 # Coarse and fine synthesis
 # Booth multipliers and Kogge-Stone carry chains, since the lanes' and the
-# recurrence's multiply-adds set the clock.
-synth -top $design -flatten -booth -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+# recurrence's multiply-adds set the clock. State machines keep the encoding
+# and register names of the RTL: Yosys's FSM recoding of the reciprocal's
+# leading-one state left 66 registers that signoff's rtl check could not
+# match by name in run A.
+synth -top $design -flatten -booth -nofsm -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 
 # Register names
 # Each flop is named after the signal that it holds, for equivalence and

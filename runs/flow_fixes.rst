@@ -1,0 +1,156 @@
+Flow fixes after run 6, and the trials that decided them
+=======================================================
+
+Run 6 and its sign-off runs A and B left these faults in the flow (see
+route_signoff.rst). Each fix below was tried on its own on run 6's
+databases, in scratch build folders, before it went into the flow that
+run 7 builds from a clean checkout.
+
+scan_en tree (flow/place.tcl, constraints/flow.sdc)
+---------------------------------------------------
+
+Cause: the flow SDC declared ``scan_en`` to the scan enables a false path,
+so no repair saw the net, and ``repair_design`` buffered its 9,300 loads as
+a chain of twenty buffers (1.97 ns against the 1 ns bound).
+
+Fix: the false path is gone, so the 1 ns bound on ``scan_en`` reaches the
+scan enables in the flow too, and the placement stage plants a tree before
+``repair_design``: a BUFx12f for each occupied tile of a 12 x 8 grid over
+the core, a BUFx16f for each tile of a 3 x 2 grid and a BUFx24 at the root,
+each at the mean of its loads.
+
+Trial, on run 6's scan database (4 threads, 2 minutes): 9,190 pins on the
+port buffer's net, 79 leaf buffers, 6 branch buffers, 1 root buffer;
+``repair_design`` then fixed 26 slew nets elsewhere as before, and setup
+at placement stayed at -38.8 ps. On the rehearsal of the new flow
+(synthesis to placement of this commit's scripts), the worst path from
+``scan_en`` arrives at 720.6 ps, +217.6 ps against the bound; it ends on a
+root gate's enable through logic (``place_scan_en.txt`` in the stage's
+reports). The latest of the 9,165 scan enables is reached at 553.6 ps,
++354.9 ps, through root, branch and leaf and two slew buffers that
+``repair_design`` added below a leaf.
+
+Power grid and bumps (flow/pdn.tcl, scripts/bump_sources.tcl)
+--------------------------------------------------------------
+
+Cause: run 6's functional workload dropped 3.10% (VDD) and 4.85% (VSS)
+against 2.4%. Each rail had one 1.6 um strap on M8 and on M9 under its
+bumps, and VSS, offset by 25 um in both directions, had three bump rows
+against VDD's four (15 bumps against 24), so the top and bottom 40 um of the
+core were far from any VSS bump.
+
+Fix: both rails share the bump rows and alternate along them, VSS 25 um to
+the right of VDD (24 VDD and 20 VSS bumps on this die, each rail at 50 um
+pitch), and M8 and M9 carry each rail in bundles of three 1.8 um straps
+4 um apart. The deck allows at most 2 um of width on M8 and M9. The feed
+points are now taken on every strap of the rail under each bump's 16 um pad
+(648 for VDD, 540 for VSS).
+
+Trial of the grid stage on run 6's floorplan: with the straps 3 um apart
+(1.2 um gap, above the deck's 1 um), pdngen dropped the middle strap of
+each bundle without a message; at 4 um apart it keeps all three. Every
+shape on VDD and VSS is connected (PSM-0040). The drop itself is only known
+from signoff on the routed block (run 7).
+
+Global routing layer adjustment (flow/route.tcl)
+------------------------------------------------
+
+Cause: detailed routing took 80 minutes, and most of its 16,830 first-pass
+violations were on M2, which global routing had filled to 26% against 3% on
+M5.
+
+Trial: global routing only, on run 6's tree database, 4 threads, 24 s each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Adjustment
+     - M2 demand
+     - M3 demand
+     - M4 demand
+     - M5 demand
+     - Wire length
+     - Setup before repair
+   * - 0.25 on M2 to M7 (run 6)
+     - 227,248
+     - 254,701
+     - 95,936
+     - 28,614
+     - 528,399 um
+     - -51.4 ps
+   * - 0.5 / 0.4 / 0.2
+     - 180,301
+     - 236,023
+     - 133,843
+     - 47,193
+     - 528,358 um
+     - -38.9 ps
+   * - 0.6 / 0.5 / 0.15 (taken)
+     - 147,257
+     - 225,472
+     - 163,319
+     - 59,757
+     - 529,435 um
+     - -40.4 ps
+
+No layer overflowed in any of the three. The last moves 35% of M2's demand
+up at the same wire length. Its effect on detailed routing time is only
+known from run 7.
+
+Margins at global route (flow/route.tcl) and the ECO stage (flow/eco.tcl)
+-------------------------------------------------------------------------
+
+Cause: run 6's routed database had six pins over the slew limit and hold at
+-1.2 ps in the flow's own extraction, so the ECO stage inserted 21 buffers
+and then spent 74 minutes in detailed routing, which works over the whole
+block whatever the size of the change.
+
+Fix: repair at global route now runs ``repair_design`` with 15% slew and
+10% capacitance margin and hold repair with 20 ps of margin (was none and
+10 ps). The ECO stage keeps 2 ps of hold margin (was 5). Where the ECO
+stage changes nothing, the routed database and its extraction pass on
+unchanged, with no detailed route.
+
+The ECO stage is split in two sessions, repair (flow/eco.tcl) and routing
+with extraction (flow/eco_route.tcl), because run 6's single session ended
+in a segmentation fault after writing all its outputs. Trial of the repair
+session on run 6's routed database (3 threads, 5 minutes): it moved the
+three input memories' clocks, added nine counter delay cells and 19 hold
+buffers, marked 1,522 nets for routing and ended with status 0.
+
+Rotation counter and macro pins in the tree stage (flow/cts.tcl)
+----------------------------------------------------------------
+
+The rotation counter's delay cells, first written for the ECO stage, now go
+in at the tree stage, after the skew window, on estimated parasitics. The
+ECO stage checks the counter again on routed parasitics. In the skew window
+a macro clock pin now gets a delay cell only while the cell (about 25 ps)
+still leaves it ahead of the register that it hangs beside, so that no
+delay cell clocks a macro after the registers that launch into it; run 6
+had left the high banks and the first state memory about 43 ps after
+theirs.
+
+Trial of the tree stage on the placement of the scan_en trial (4 threads):
+ten counter delay cells, the counter at 278.5 ps against a register mean of
+300.9 ps; setup -0.33 ps and hold +8.1 ps after the stage's repair.
+
+On the rehearsal of the new flow, a first form of the rule (a delay cell
+only while the macro stays 20 ps plus the cell ahead of its register) kept
+the two high banks at 256.5 and 254.5 ps, 28 and 31 ps ahead of their
+registers but 82 and 84 ps before the latest sink (338.9 ps), over the
+80 ps skew limit. The rule now lets the cell in while the macro stays ahead
+of its register at all.
+
+Synthesis: state machines as written (flow/synth.tcl)
+-----------------------------------------------------
+
+Cause: signoff's ``rtl`` check in run A matched 66 registers of the
+reciprocal unit by name and found them different, while ``equiv`` proved the
+final netlist equal to the synthesized one. Yosys had re-encoded the
+reciprocal's leading-one state machine (and three others), which renames
+and re-counts their registers.
+
+Fix: ``synth -nofsm``. The synthesized netlist grows from 62,570 to 62,931
+cells, and setup at placement is -26.9 ps (rehearsal) against -38.8 ps in
+run 6. The core is sized from the synthesized area, so the die of run 7 is
+0.16 um wider than run 6's, and the bump feed points moved with it.
