@@ -280,16 +280,20 @@ for {set round 1} {$round <= 4} {incr round} {
     }
     # A macro pin gets a delay cell only while the cell's 25 ps still leave
     # it ahead of the register that it hangs beside, so that no delay cell
-    # clocks a macro after the registers that launch into it (run 6 left the
-    # high banks and the first state memory about 43 ps after theirs). The
-    # skew limit comes first: a macro may so end less than the plan's 20 ps
-    # ahead.
-    if {[info exists macro_register($iterm)] &&
-        $arrival > [clock_arrival $macro_register($iterm)] - 25.0} {
-      puts [format "Skew round %d: %s/%s kept at %.1f ps, its register at %.1f ps" $round \
-        [[$iterm getInst] getName] [[$iterm getMTerm] getName] $arrival \
-        [clock_arrival $macro_register($iterm)]]
-      continue
+    # clocks a macro after the registers that launch into it. The skew
+    # limit comes first: a macro may so end less than the plan's 20 ps
+    # ahead. The cell goes in front of the macro's own clock buffer, not in
+    # front of the pin: a BUFx2 driving the pin's 25 fF took 86 ps at SS in
+    # run 7's tree stage and left the high banks 42 ps after their registers.
+    if {[info exists macro_register($iterm)]} {
+      if {$arrival > [clock_arrival $macro_register($iterm)] - 25.0} {
+        puts [format "Skew round %d: %s/%s kept at %.1f ps, its register at %.1f ps" $round \
+          [[$iterm getInst] getName] [[$iterm getMTerm] getName] $arrival \
+          [clock_arrival $macro_register($iterm)]]
+        continue
+      }
+      set iterm [[[$iterm getNet] getFirstOutput] getInst]
+      set iterm [$iterm findITerm A]
     }
     dict lappend early_by_net [$iterm getNet] $iterm
   }

@@ -141,6 +141,25 @@ registers but 82 and 84 ps before the latest sink (338.9 ps), over the
 80 ps skew limit. The rule now lets the cell in while the macro stays ahead
 of its register at all.
 
+Run 7's tree stage (commit 626797d) then put the two high banks' delay cells
+in front of their clock pins, where a BUFx2 driving the pin's 25 fF took
+86 ps at SS: ``scripts/clock_report.tcl`` on run 7's tree database showed
+the high banks at 327.0 and 325.0 ps, 42 ps after the mean of their 264
+launching registers. The tree stage now puts a macro's delay cell in front
+of the macro's own BUFx8 clock buffer instead. Trial of the tree stage with
+that change on run 7's placement (4 threads, 11 minutes): the high banks at
+290.7 and 289.8 ps, 8.7 and 9.5 ps after their registers' mean; every other
+figure of the stage equal to run 7's (setup +0.85 ps, hold +8.86 ps,
+insertion 342.9 ps, skew 73.0 ps in func at SS). This change came after run
+7 and has not been routed.
+
+Still open in the tree stage: a macro hangs two buffers above its nearest
+register, and that register is not always representative of those that
+launch into the macro. In run 7's tree database the first input memory's
+clock arrives 33.2 ps after the mean of its 146 launching registers, and
+the parameter memories' read clocks 8 and 10 ps after theirs, though the
+plan (R5) wants each macro 20 to 40 ps ahead.
+
 Synthesis: state machines as written (flow/synth.tcl)
 -----------------------------------------------------
 
