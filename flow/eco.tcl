@@ -67,19 +67,33 @@ foreach inst [$block getInsts] {
 delay_counter_clock clkdelay_counter_eco {}
 
 # Repair
-# Slew and capacitance first, then setup and hold, with 2 ps of hold margin
-# on the routed parasitics for the difference to sign-off's own extraction
-# (run B agreed with the flow wherever the ECO had not moved a clock).
-# Cells and places are recorded first, so that only the nets of new,
-# resized or moved cells lose their wires and are routed again.
+# Each repair runs only where the routed parasitics show its kind of miss:
+# repair_design for a pin over its slew or capacitance limit, setup repair
+# for negative setup slack, hold repair (with 2 ps of margin for the
+# difference to sign-off's own extraction) for negative hold slack. In run
+# 7, a slew miss on scan enables that repair_design could not mend on the
+# loaded extraction started every repair, and the hold margin alone then put
+# one buffer at an endpoint with +0.9 ps, whose routing cost a detailed
+# route over the whole block. Cells and places are recorded first, so that
+# only the nets of new, resized or moved cells lose their wires and are
+# routed again.
 array set before {}
 foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
+set misses [list setup [worst_slack -max] hold [worst_slack -min] \
+  slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]]
+puts "ECO: routed misses $misses"
 global_route -start_incremental
-repair_design
-repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin 2
+if {[dict get $misses slew] > 0 || [dict get $misses capacitance] > 0} {
+  repair_design
+}
+if {[dict get $misses setup] < 0} {
+  repair_timing -setup -skip_last_gasp
+}
+if {[dict get $misses hold] < 0} {
+  repair_timing -hold -hold_margin 2
+}
 detailed_placement
 check_placement -verbose
 global_connect

@@ -9,10 +9,11 @@ file mkdir $reports
 # enables. repair_design buffers a net of that size as a chain: in run 6,
 # twenty BUFx16 and BUFx24 cells, 1.97 ns from the port to the last, against
 # the 1 ns bound on scan_en. A tree is planted first instead: a BUFx12f for
-# each tile of a 12 x 8 grid over the core, driving the enables in the tile,
-# then a BUFx16f for each tile of a 3 x 2 grid, driving those, and a BUFx24
-# at the middle of the six, on the port buffer's net. Each buffer stands at
-# the mean of its loads.
+# each tile of a 16 x 12 grid over the core, driving the enables in the
+# tile, then a BUFx16f for each tile of a 4 x 3 grid, driving those, and a
+# BUFx24 at the middle of the twelve, on the port buffer's net. Each buffer
+# stands at the mean of its loads. Run 7's 12 x 8 leaves, about 120 enables
+# each, routed to 368 ps of slew at 30 of them (limit 320 ps).
 proc plant_tree {net columns rows cell prefix} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -46,13 +47,15 @@ if {[dict size $scan_enable_nets] != 1} {
 }
 set scan_enable_net [[ord::get_db_block] findNet [lindex [dict keys $scan_enable_nets] 0]]
 puts "scan_en tree: [llength [$scan_enable_net getITerms]] pins on [$scan_enable_net getName]"
-puts "scan_en tree: [plant_tree $scan_enable_net 12 8 BUFx12f_ASAP7_75t_L scan_en_leaf] leaf buffers"
-puts "scan_en tree: [plant_tree $scan_enable_net 3 2 BUFx16f_ASAP7_75t_L scan_en_branch] branch buffers"
+puts "scan_en tree: [plant_tree $scan_enable_net 16 12 BUFx12f_ASAP7_75t_L scan_en_leaf] leaf buffers"
+puts "scan_en tree: [plant_tree $scan_enable_net 4 3 BUFx16f_ASAP7_75t_L scan_en_branch] branch buffers"
 puts "scan_en tree: [plant_tree $scan_enable_net 1 1 BUFx24_ASAP7_75t_L scan_en_root] root buffer"
 
 # Slew, capacitance and fanout
+# With 20% slew margin, since routed wires came out slower than the
+# placement estimate (run 7: 30 scan enables at 368 ps after routing).
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20
 global_connect
 
 # Legal placement

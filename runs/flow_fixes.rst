@@ -173,3 +173,35 @@ Fix: ``synth -nofsm``. The synthesized netlist grows from 62,570 to 62,931
 cells, and setup at placement is -26.9 ps (rehearsal) against -38.8 ps in
 run 6. The core is sized from the synthesized area, so the die of run 7 is
 0.16 um wider than run 6's, and the bump feed points moved with it.
+
+After run 7: scan_en leaves and the ECO stage's repairs
+-------------------------------------------------------
+
+Run 7's routing stage (flow of commit 626797d) ended with 30 scan enables of
+the reciprocal unit at 368 ps of slew against the 320 ps limit, all on one
+``repair_design`` buffer (BUFx24, 87 enables) below a leaf of the
+``scan_en`` tree. At placement, the worst scan enable had 311.5 ps on the
+placement estimate, so the leaves of the 12 x 8 grid (about 120 enables
+each) had no room for the routed wires. The ECO stage's ``repair_design``
+found the miss but could not mend it (no estimate for its own new wires on
+a database with a loaded SPEF, EST-0027), and since every repair ran once
+any miss was found, its hold repair, with 2 ps of margin, put one buffer at
+an endpoint with +0.9 ps. Routing that one buffer again took a detailed
+route over the whole block.
+
+Fixes, after run 7 and not yet routed:
+
+- The ``scan_en`` tree's leaves come from a 16 x 12 grid (140 leaves, about
+  65 enables each) and its branches from a 4 x 3 grid, and placement's
+  ``repair_design`` keeps 20% slew margin. Trial on run 7's scan database:
+  the worst scan enable's slew at placement is 255.0 ps (was 311.5 ps) and
+  the latest scan enable is reached at 470.4 ps (was 553.6 ps).
+- The ECO stage runs each repair only for its own kind of miss on the
+  routed parasitics (slew or capacitance, setup, hold), so a margin no
+  longer adds cells where nothing is missed.
+
+Trial of the new ECO stage on run 7's routed database and extraction (3
+threads, about 6 minutes): routed misses setup +28.0 ps, hold +0.88 ps,
+30 slew pins, no capacitance pin; ``repair_design`` changed nothing, no
+other repair ran, no net lost its wires, and the routed database passed on
+unchanged (status 0).
