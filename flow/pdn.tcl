@@ -44,13 +44,18 @@ close $bumps
 
 # Core grid
 # Rails on M1 and M2, M5 and M6 straps as the platform lays them, M7 at twice
-# their pitch. M8 and M9 carry each rail in bundles of three 1.8 um straps
-# 4 um apart (pdngen drops a strap placed 3 um from another without a
-# message), since the deck allows at most 2 um of width and M9 is thin:
-# a single 1.6 um strap under each bump column left the functional workload
-# at 3.1% (VDD) and 4.9% (VSS) of drop in run 6. The M9 bundles lie under
-# the bump columns, the M8 bundles under the bump rows (VDD) and halfway
-# between them (VSS). The pins for the level above are the M9 straps.
+# their pitch. M9 carries each rail in bundles of three 1.8 um straps 4 um
+# apart under its bump columns (pdngen drops a strap placed 3 um from
+# another without a message), since the deck allows at most 2 um of width
+# and M9 is thin: a single 1.6 um strap under each bump column left the
+# functional workload at 3.1% (VDD) and 4.9% (VSS) of drop in run 6. M8
+# has two 1.8 um straps of each rail at every bump row, VDD 6 and 2 um
+# below it and VSS 2 and 6 um above, and the same again halfway between
+# the rows, so that the bumps of both rails reach M8 where they land. In
+# run 7, with M8 bundles of VDD under the bump rows and of VSS halfway,
+# the top row's VSS bumps reached M8 only 25 um down the thin M9, and VSS
+# dropped 4.8% near the north edge against 2.1% on VDD. The pins for the
+# level above are the M9 straps.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -59,10 +64,12 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.0
 set strap_width 1.8
 foreach shift {-4.0 0.0 4.0} {
-  add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing [expr {25.0 - $strap_width}] \
-    -pitch 50 -starts_with POWER -offset [expr {$bump_y - $core_y + $shift}]
   add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing [expr {25.0 - $strap_width}] \
     -pitch 50 -starts_with POWER -offset [expr {$bump_x - $core_x + $shift}]
+}
+foreach shift {-6.0 -2.0} {
+  add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing [expr {8.0 - $strap_width}] \
+    -pitch 25 -starts_with POWER -offset [expr {$bump_y - $core_y + $shift}]
 }
 
 # Vias
@@ -77,9 +84,20 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Macros
 # Their supply pins are M4 bars across the whole macro, which the M5 straps
-# of the core grid cross and reach through V4.
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macros -halo {2.0 2.0 2.0 2.0}
-add_pdn_connect -grid macros -layers {M4 M5}
+# of the core grid cross and reach through V4. The register files are only
+# 8.36 um wide, so one core M5 strap of each rail crossed them, and in run
+# 7 the results memory's whole current went through it: 4.8% of VSS drop
+# there against 1.05% on average over the block. Over the register files a
+# macro grid adds M5 straps at a fifth of the core pitch, tied to the core
+# grid's M6.
+define_pdn_grid -name srams -voltage_domains CORE -macro \
+  -cells {fakeram_256x128 fakeram7_64x256} -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid srams -layers {M4 M5}
+define_pdn_grid -name regfiles -voltage_domains CORE -macro \
+  -cells {fakeregfile_128x64 fakeregfile_64x64} -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid regfiles -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid regfiles -layers {M4 M5}
+add_pdn_connect -grid regfiles -layers {M5 M6}
 
 pdngen
 

@@ -205,3 +205,48 @@ threads, about 6 minutes): routed misses setup +28.0 ps, hold +0.88 ps,
 30 slew pins, no capacitance pin; ``repair_design`` changed nothing, no
 other repair ran, no net lost its wires, and the routed database passed on
 unchanged (status 0).
+
+After run 7: the grid at the north edge and over the register files
+-------------------------------------------------------------------
+
+``signoff run --only power,ir`` of the functional workload on run 7's
+routed database (finished without the ECO stage's one buffer, in a scratch
+checkout of commit 626797d) gave VDD within the limit and VSS at 4.79%
+(33.5 mV) at the results memory, near the north edge. ``scripts/ir_map.py``
+and the branch currents in ``ir/VSS.current.csv`` showed two causes: the
+register files are 8.36 um wide, so one core M5 strap of each rail crossed
+them (24 vias for the results memory's VSS), and the M8 bundles of VSS lay
+only halfway between the bump rows, so the top row's VSS bumps reached M8
+25 um down the thin M9, while VDD's M8 bundle lay under that row.
+
+Two trials, each with the power grid taken off run 7's final database and
+built again by a copy of the grid stage's commands (cells and signal wires
+unchanged; the new grid's spacing to signal wires was not checked), then
+``signoff run --only power,ir`` on it (81.99 mW in each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VDD drop
+     - VSS drop
+     - Worst place
+   * - run 7 (M8 bundles of VDD under the bump rows, VSS halfway)
+     - at most 2.4% (signoff passed the item; 2.06% by ``scripts/ir_map.py``)
+     - 4.79%
+     - results memory
+   * - plus M5 straps over the register files at 1.08 um pitch
+     - at most 2.4%
+     - 4.06%
+     - results memory
+   * - plus two M8 straps of each rail beside every bump row and halfway
+     - 1.34%
+     - 1.44%
+     - results memory (VDD), second parameter memory (VSS)
+
+At the last grid, 1.25 times the functional workload's own drop is 1.80%,
+under the specification's 3%. Both changes are in flow/pdn.tcl after run 7:
+the register files get a macro grid of their own with M5 straps tied to the
+core grid's M6, and M8 carries two 1.8 um straps of each rail at every bump
+row (VDD 6 and 2 um below, VSS 2 and 6 um above) and the same again halfway.
+They have not been through routing and sign-off in a full run.
