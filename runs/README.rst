@@ -136,6 +136,34 @@ changing. The records below give the causes and fixes.
      - 0
      - 9,731 cells, 54.4% utilization
 
+   * - 7
+     - commit 626797d, clean checkout
+     - detailed placement
+     - -26.9
+     - -73.6
+     - not timed
+     - 0.0985
+     - not routed
+     - 25,011
+   * - 7 tree
+     - run 7
+     - clock tree
+     - +0.85
+     - 0
+     - +8.86
+     - not routed
+     - not routed
+     - 25,456
+   * - 7 route
+     - run 7
+     - detailed route, ECO round, GDS
+     - +27.99 (flow's extraction)
+     - 0
+     - +1.43 (flow's extraction)
+     - 0 (routing)
+     - 0 router violations
+     - 9,939 standard cells, 54.8% utilization
+
 Overflow is the global placer's final density overflow (0.0995 in run 5,
 where global placement ended at +21 ps), or the global router's where the
 row says so. Run 6's route row gives signoff's figures (run A) at SS with
@@ -158,3 +186,9 @@ Records:
   and skew window (runs 5 and 6)
 - route_signoff.rst: run 6 to GDS, the first full sign-off and the ECO
   stage
+- flow_fixes.rst: the fixes after run 6 and after run 7, with the trials on
+  run 6's and run 7's databases that decided them (scan_en tree, power
+  grid and bumps, layer adjustment, repair margins, ECO stage, tree stage,
+  synthesis of state machines)
+- run7_release.rst: ``make signoff`` from a clean checkout of commit
+  626797d, its stages, times and checks

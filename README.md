@@ -11,56 +11,57 @@ the receptance-gated results out in BF16. It is one flat block in ASAP7 at
 
 ![Routed wkv_engine](runs/final.png)
 
-The design is **not signed off**. It has been taken through the whole
-flow to GDS once (run 6), through a first full `signoff` run (run A,
-SIGNOFF FAIL) and, after an ECO round on the routed database, through a
-second run of the layout, logic, timing and power checks (run B). The
-routed block has no DRC or router violation, meets setup at SS on every
-register path and meets the clock-tree targets. Open are a 9,300-load
-`scan_en` buffer chain that misses its 1 ns bound, hold at FF on the input
-memories' write data after the ECO round, static IR drop (4.85% on VSS
-at the functional workload against 2.4%), and the rotation counter's
-clock at the port (fixed in the ECO stage after run 6's round).
+The design is **not signed off**. Run 7 is `make signoff` from a clean
+checkout of commit 626797d: it rebuilt every result from synthesis to GDS,
+wrote the hand-off views and ran the project's own checks, all of which
+pass; its full `signoff` run had not finished when this README was last
+written, so no sign-off figure of run 7 is given here, and run 6's sign-off
+runs A and B (`runs/route_signoff.rst`) remain the last finished ones.
+After run 7 the flow changed again, from trials on run 7's databases
+(`runs/flow_fixes.rst`): a power grid that brings the functional workload's
+drop from 4.79% to 1.44% on VSS, a finer `scan_en` tree, a quieter ECO stage
+and the macros' skew delay cells. Those changes have not been through a
+full run.
 
 ## Targets and results
 
-Figures from run 6: the RTL of commit 29c5054 and the flow of commit
-e8c386b, routed, then one round of the ECO stage of commit 913b6c2, with
-`signoff` runs A (before the ECO round, every check) and B (after it,
-layout, logic, timing and power checks), as recorded in
-`runs/route_signoff.rst`. The bench rows are from commit ee56df8.
+Figures from run 7 (commit 626797d, `runs/run7_release.rst`) where it gave
+them; sign-off figures from run 6 (RTL 29c5054, flow e8c386b, ECO stage of
+913b6c2) and its `signoff` runs A and B (`runs/route_signoff.rst`); the
+bench rows from commit ee56df8; the IR trial from `runs/flow_fixes.rst`.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
 | token-layer, weight stream never stalling | at most 14,400 cycles | 14,370 | bench `test=workload` | met |
 | tail, last weight beat to last output beat | at most 40 cycles | 29 | bench `test=workload` | met |
-| core clock at SS, 0.63 V, 100 C | 1,111 ps | +22.7 ps on every register path; -970 ps on the 1 ns bound of `scan_en` | signoff run B | open (`scan_en` chain) |
-| hold at FF, both modes | no violation | -12.6 ps at FF in both modes at the input memories' write data (294 endpoints); +7.6 ps at SS | signoff run B | open |
-| clock insertion, both modes | at most 350 ps | 311.8 ps in func and in shift at SS | `scripts/clock_report.tcl`, run 6 routed, before the ECO round | met |
-| clock skew, both modes | at most 80 ps | 76.0 ps in func, 36.9 to 61.8 ps on the shift clocks at SS | `scripts/clock_report.tcl`, run 6 routed, before the ECO round | met |
-| SLVT share | at most 35% of cells | 1.0% (the clock tree) | `scripts/check_floorplan.tcl` after the tree | met |
-| hold buffers | under 10% of cell area | 2.92% after the tree | `scripts/hold_buffers.tcl` | met |
-| aspect ratio | 1.5:1 | 1.50 (264.7 x 176.6 um core, 266.9 x 178.7 um die) | signoff run A | met |
-| utilization | 52% | 54.4% routed | signoff run A | see note |
-| pin sides, macro orientation | as specified | as specified | `scripts/check_floorplan.tcl` | met |
-| scan | 16 chains in four groups | 16 chains, four per group, all shift correctly on the final netlist | `scripts/scan_shift.sh` on run 6 | met |
-| scan group balance (plan) | largest at most 1.3 times smallest | 1.22 (2,100, 2,083, 2,537, 2,467 flops) | flow `5_scan` | met |
-| signal layers | M1 to M7 | M2 to M7, nothing above | signoff run A (routing) | met |
-| DRC, LVS | no class of error beyond a stock block's | 0 violations (42,701 markers in rules that stock blocks break), LVS by connectivity | signoff run A | met |
-| static IR drop, both modes | at most 3% at 1.25 times the heavier workload | 6.06% (func) and 5.56% (shift) scaled to 102.4 mW; 4.85% on VSS at the functional workload's own 81.9 mW, 0.70% in shift at 13.0 mW | signoff power and IR in both workloads after run B, `scripts/ir_scaled.tcl` | missed |
-| size | about 51,000 placed cells | 70,131 placed cells, 62,570 synthesized | signoff run A | 37% over the placed estimate |
+| core clock at SS, 0.63 V, 100 C | 1,111 ps | flow's extraction of run 7: setup +27.99 ps, hold +1.43 ps; signoff run B (run 6): +22.7 ps on every register path, -970 ps on the 1 ns bound of `scan_en` | run 7 ECO stage; signoff run B | open until run 7's sign-off |
+| hold at FF, both modes | no violation | run 6: -12.6 ps at the input memories' write data after the ECO round | signoff run B | open until run 7's sign-off |
+| clock insertion, both modes | at most 350 ps | 314.7 ps in func and in shift at SS, 185.7 ps at FF | `scripts/clock_report.tcl`, run 7 final | met |
+| clock skew, both modes | at most 80 ps | 76.9 ps in func, 40.5 to 71.8 ps on the shift clocks at SS | `scripts/clock_report.tcl`, run 7 final | met |
+| macro clock ahead of its registers (plan) | 20 to 40 ps | 9 of 16 pins in the range; high weight banks 42 and 43 ps after, input memory 0 9 ps after | `scripts/clock_report.tcl`, run 7 final | partly met (tree-stage fix after run 7) |
+| SLVT share | at most 35% of cells | 1.1% (789 of 73,186) | `scripts/check_floorplan.tcl`, run 7 final | met |
+| hold buffers | under 10% of cell area | 4.85% (6,608 buffers) | `scripts/hold_buffers.tcl`, run 7 final | met |
+| aspect ratio | 1.5:1 | 1.500 (264.9 x 176.6 um core, 267.0 x 178.7 um die) | `scripts/check_floorplan.tcl`, run 7 final | met |
+| utilization | 52% | 54.8% routed | `scripts/check_floorplan.tcl`, run 7 final | see note |
+| pin sides, macro orientation | as specified | as specified | `scripts/check_floorplan.tcl`, run 7 final | met |
+| scan | 16 chains in four groups | 16 chains, four per group, all shift correctly on the final netlist | `scripts/scan_shift.sh`, run 7 final | met |
+| scan group balance (plan) | largest at most 1.3 times smallest | 1.22 (2,099, 2,082, 2,537, 2,447 flops) | flow `5_scan`, run 7 | met |
+| signal layers | M1 to M7 | M2 to M7 | signoff run A (routing) | met in run 6 |
+| DRC, LVS | no class of error beyond a stock block's | run 6: 0 violations (42,701 markers in rules that stock blocks break), LVS by connectivity | signoff run A | met in run 6 |
+| static IR drop, both modes | at most 3% at 1.25 times the heavier workload | grid of commit 95dd38c on run 7: VDD 1.34%, VSS 1.44% at the functional workload's 81.99 mW, 1.80% at 1.25 times; run 7's own grid: VSS 4.79% | `signoff --only power,ir` trials on run 7 | met in trial, open in a full run |
+| size | about 51,000 placed cells | 73,186 standard cells without fill (floorplan check), 62,931 synthesized | run 7 | over the estimate |
 
 The core was sized at 52% utilization with a 6% allowance for scan, the
 clock tree and repair. Scan alone took about 7%, so the routed design sits
-at 54.4%.
+at 54.8%.
 
 ## RTL freeze
 
 The RTL is frozen at commit 29c5054. Later RTL changes need a reason from
-a report, a review or a failing test. At that commit the block measures a
-266.9 x 178.7 um die with a 264.7 x 176.6 um core, 54.4% utilization
-routed, 62,570 synthesized cells and 70,131 placed cells besides taps
-(run 6).
+a report, a review or a failing test. Run 7 builds that RTL with
+`synth -nofsm` (a synthesis setting, not an RTL change) into a
+267.0 x 178.7 um die with a 264.9 x 176.6 um core, 54.8% utilization
+routed and 62,931 synthesized cells.
 
 ## Closed and open
 
@@ -68,18 +69,24 @@ What is closed: the specification (`doc/`), the bit-exact reference model,
 the RTL at LANES = 8 with the scan groups balanced, the self-checking
 testbench (eleven runs), coverage (99% of lines, 98% of branches) and
 mutants (28 of 30, 20 of 20 in control logic), the four-state reset check,
-the flow to GDS with no DRC or router violation, the clock tree targets on
-routed parasitics, and the scan shift simulation through all 16 chains.
+`make signoff` from a clean checkout to GDS with the hand-off views (run 7),
+the clock tree targets on routed parasitics in both modes and corners,
+hold buffers, SLVT share, floorplan, and the scan shift simulation through
+all 16 chains of run 7's final netlist. The ECO stage now runs in two
+sessions and ended cleanly in run 7 (run 6's single session crashed at
+its end).
 
-What is open is listed in `signoff/pending` and in `runs/`: the `scan_en`
-buffer tree, the input memories' hold after the ECO round, the rotation
-counter's clock (in the ECO stage since, not yet run), the eleven bench
-runs on the ECO netlist, the register matching of the reciprocal unit in
-`rtl`, the ECO stage's crash at its end (after writing its results), IR drop
-in the functional workload and the scaled IR check, the
-hand-off views (`make views`, written but not yet run), a congestion
-picture, and the utilization above 52%. The block is flat, so no flat-timing check across a
-hierarchy applies.
+What is open is listed in `signoff/pending` and in `runs/`:
+run 7's `signoff` result; the slew of 30 scan enables under one `scan_en`
+leaf in run 7 (368 ps against 320 ps, fixed in the flow after run 7); the
+IR drop of run 7's own grid (the grid of commit 95dd38c passes in a trial
+on run 7, not yet in a full run); the macro clock offsets of the plan
+(R5) for the high weight banks (fixed after run 7) and for pins whose
+nearest register is not representative; the utilization above 52%; the
+placed cells over the 51,000 estimate; and detailed routing time (82
+minutes, and as long again for any ECO change, which the ECO stage now
+avoids where nothing is missed). The block is flat, so no flat-timing check
+across a hierarchy applies.
 
 ## Repository
 
@@ -113,15 +120,15 @@ It runs `signoff` on the lock, design, bench, coverage and mutants, the
 four-state reset check, the flow through global placement and scan, the
 flow's constraint and floorplan checks, `signoff`'s early checks on the
 placed database in both modes, and the scan shift simulation on the
-stitched database. From a fresh clone of commit cc0bdac with an empty
-HOME, `.ci/run` passed in about 26 minutes while other runs shared the
-machine, over the 20 minutes that CI aims at. Most of it is mutants,
-synthesis and global placement.
+stitched database. On the landing of commit 5c32508, CI passed in 1,258 s
+(21 minutes), just over the 20 minutes that CI aims at. Most of it is
+mutants, synthesis and global placement.
 
 `make place` builds the flow to detailed placement in `build/flow`, and
 `make signoff` rebuilds every result to GDS (the ECO stage included),
 writes the hand-off views, and runs the project's checks and `signoff` in
-both power workloads. Run 6 took about 18 minutes to placement, 7 for the
-clock tree, 20 for global routing and repair and 80 for detailed routing
-on 8 threads, and `signoff` run A took 76 minutes. A stage is rebuilt when
-the content of its scripts or inputs changes.
+both power workloads. Run 7 took 16 minutes to placement, 12 for the
+clock tree, 113 for global and detailed routing, 3 for the ECO repair
+and 68 for its routing, 2 to the GDS and 2 for the views on 8 threads
+(`runs/run7_release.rst`). A stage is rebuilt when the content of its
+scripts or inputs changes.
