@@ -244,6 +244,10 @@ unchanged; the new grid's spacing to signal wires was not checked), then
      - 1.44%
      - results memory (VDD), second parameter memory (VSS)
 
+``runs/ir_vss_trial_grid.png`` is the VSS drop of the last trial by
+``scripts/ir_map.py`` (2.5 um tiles, red at 2.4% of the supply): the worst
+tiles are at the parameter memories' supply pins, at 1.44%.
+
 At the last grid, 1.25 times the functional workload's own drop is 1.80%,
 under the specification's 3%. Both changes are in flow/pdn.tcl after run 7:
 the register files get a macro grid of their own with M5 straps tied to the
