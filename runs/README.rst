@@ -156,20 +156,20 @@ changing. The records below give the causes and fixes.
      - 25,456
    * - 7 route
      - run 7
-     - detailed route, ECO round, GDS
-     - +27.99 (flow's extraction)
+     - detailed route, ECO round, GDS, signoff
+     - +28.0 (registers), +335.8 (scan_en bound)
      - 0
-     - +1.43 (flow's extraction)
+     - +7.1 (FF, both modes)
      - 0 (routing)
-     - 0 router violations
-     - 9,939 standard cells, 54.8% utilization
+     - 0
+     - 9,939 cells, 54.8% utilization
 
 Overflow is the global placer's final density overflow (0.0995 in run 5,
 where global placement ended at +21 ps), or the global router's where the
-row says so. Run 6's route row gives signoff's figures (run A) at SS with
-extracted parasitics: register paths and the 1 ns bound of ``scan_en``
-apart. Its DRC count is that of the kit's deck outside the rules that
-stock blocks break too.
+row says so. The route rows of runs 6 and 7 give signoff's figures (run A
+for run 6) at SS with extracted parasitics: register paths and the 1 ns
+bound of ``scan_en`` apart. Their DRC count is that of the kit's deck
+outside the rules that stock blocks break too.
 
 Records:
 

@@ -125,8 +125,10 @@ them, func at SS (positive: the macro is ahead; the plan wants 20 to
 
 The high halves of the weight banks come 42 and 43 ps after their
 registers because the skew window put a BUFx2 straight in front of their
-clock pins (flow_fixes.rst, fixed after this run). Seven pins sit under
-20 ps ahead.
+clock pins (flow_fixes.rst, fixed after this run). Six more pins sit
+under 20 ps ahead, one of them (input memory 0) 9 ps after. Eight of the
+16 pins lie in the plan's range. The plan's aim behind the range, hold
+buffers under 10% of the cell area, is met at 4.85%.
 
 - Hold buffers (``scripts/hold_buffers.tcl``): 6,608 BUFx2, 481.7 um2 of
   9,939.1 um2 of standard cells, 4.85% (limit 10%).
@@ -146,3 +148,78 @@ tiles, ``runs/congestion.png`` with red at 40% of a layer's tracks): M2
 over 50% on M4 and on M5, 3 over 70% on M5, none over 90%. The hot tiles
 lie in the channels beside the weight banks, where the weight stream
 enters from the south.
+
+signoff on run 7
+----------------
+
+``signoff run signoff/wkv_engine.toml -j 8`` in the clone (its slowest
+check, drc, took 33 minutes; everything after the GDS took 58 minutes),
+then the shift workload's power and IR as a configuration
+variant and ``scripts/ir_scaled.tcl``. The pending list of the run was
+commit 626797d's, written after run 6, so four checks failed only on rows
+that nothing failed under any more (the tool then asks for the row to go).
+``make signoff`` failed on its last line for the failures below, after
+every step had run; the whole run took 4 hours 32 minutes.
+
+SIGNOFF FAIL: 21 passed; failed gatesim, slack, clocks (stale pending rows
+only) and electrical; open rtl, ir and record; not applicable lock (the
+clone has no lock to compare), frozen, antenna, rebuilt, levels, faults.
+
+- Passed: size (73,186 placed cells, 62,918 synthesized by signoff's
+  count), structure, design, bench, crossings, placement (utilization
+  54.8%), equiv, coverage, grid, LVS (by connectivity), parasitics,
+  corners, power (82.0 mW), exceptions, constrained, sdc, macros, routing,
+  DRC (no violation; 56,880 markers in 17 rules that stock blocks break,
+  on 98 of 486 windows), mutants, goals.
+- gatesim: all eleven runs pass on the final netlist (22 of 23 items; the
+  23rd is the stale row).
+- slack: every path meets in both modes and at all three corners: register
+  setup +28.0 ps at SS (token shift's mix multiply), hold +7.1 ps at FF
+  (input memory 2's write data), the 1 ns bound of ``scan_en`` met by
+  335.8 ps (run 6: -970 ps).
+- clocks: 28 of 29 items pass (the 29th is the stale row), clock skew
+  69.2 ps and port skew 37.6 ps by signoff's count; the rotation counter
+  now sits within the port budget (run 6: 224 ps off).
+- electrical: 28 scan enables at SS and TT, 30 at FF, over the 320 ps
+  slew limit (347.3 ps at SS, 367.9 ps at FF), the fault described in
+  flow_fixes.rst.
+- rtl: 50 registers' next states differ by name matching (see
+  signoff/pending).
+- ir: functional workload VSS 4.79% at the results memory, VDD within
+  2.4%; shift workload 0.69% (passes; its check failed on the stale row).
+  ``scripts/ir_scaled.tcl``: 5.98% (func) and 5.40% (shift) at 1.25 times
+  82.0 mW, listed misses.
+- record: no passing run yet.
+
+Worst paths (signoff's reports, extracted parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner, check
+     - Path
+     - Slack (ps)
+   * - func, SS, setup (registers)
+     - ``u_token_shift.mix_3[0][27]`` to ``u_token_shift.partial_high_4[0][59]``
+     - +28.0
+   * - func, SS, 1 ns bound
+     - ``scan_en`` to ``u_clock.root[0].u_gate.u_cell`` enable
+     - +335.8
+   * - func, FF, hold
+     - ``u_token_shift.packing[2].pack[63]`` to input memory 2's write data
+     - +7.1
+   * - shift, SS, setup (scan_clk2)
+     - ``u_weight_buffer.index[11]`` to ``u_weight_buffer.pair_hi[421]``
+     - +1,484.6
+   * - shift, FF, hold (scan_clk0)
+     - ``u_token_shift.packing[2].pack[63]`` to input memory 2's write data
+     - +7.1
+   * - shift, FF, hold (scan_clk2)
+     - ``u_weight_buffer.bank_addr_hi[0][2]`` to high bank 0's address
+     - +9.0
+
+IR maps by ``scripts/ir_map.py`` (2.5 um tiles, red at 2.4% of the
+supply): ``runs/ir_vss_run7.png`` for run 7's own grid (worst 4.79% at
+the results memory, 3,566 of 7,704 tiles above 1.2%; VDD's worst 2.06% at
+the same pin, 54 tiles above 1.2%) and ``runs/ir_vss_trial_grid.png`` for
+the grid of the flow since (flow_fixes.rst).

@@ -13,32 +13,35 @@ the receptance-gated results out in BF16. It is one flat block in ASAP7 at
 
 The design is **not signed off**. Run 7 is `make signoff` from a clean
 checkout of commit 626797d: it rebuilt every result from synthesis to GDS,
-wrote the hand-off views and ran the project's own checks, all of which
-pass; its full `signoff` run had not finished when this README was last
-written, so no sign-off figure of run 7 is given here, and run 6's sign-off
-runs A and B (`runs/route_signoff.rst`) remain the last finished ones.
-After run 7 the flow changed again, from trials on run 7's databases
-(`runs/flow_fixes.rst`): a power grid that brings the functional workload's
-drop from 4.79% to 1.44% on VSS, a finer `scan_en` tree, a quieter ECO stage
-and the macros' skew delay cells. Those changes have not been through a
-full run.
+wrote the hand-off views and ran the project's own checks, which all pass
+but the scaled IR drop (a listed miss), and its `signoff` run ended
+SIGNOFF FAIL with 21 checks passed. Timing now meets in
+both modes at every corner (register setup +28.0 ps at SS, hold +7.1 ps at
+FF, the `scan_en` bound by 335.8 ps), DRC, LVS, equiv, gatesim and power
+pass. Open are 28 to 30 scan enables over the slew limit (`electrical`),
+register naming that the `rtl` check cannot match, and static IR drop on
+VSS (4.79% against 2.4% at the functional workload). After run 7 the flow
+changed again, from trials on run 7's databases (`runs/flow_fixes.rst`):
+a power grid that brings that drop to 1.44%, a finer `scan_en` tree, an
+ECO stage that only repairs real misses, and the macros' skew delay cells.
+Those changes have not been through a full run.
 
 ## Targets and results
 
-Figures from run 7 (commit 626797d, `runs/run7_release.rst`) where it gave
-them; sign-off figures from run 6 (RTL 29c5054, flow e8c386b, ECO stage of
-913b6c2) and its `signoff` runs A and B (`runs/route_signoff.rst`); the
-bench rows from commit ee56df8; the IR trial from `runs/flow_fixes.rst`.
+Figures from run 7 (commit 626797d, `runs/run7_release.rst`) and its
+`signoff` run (the bench rows from its bench check, which runs the bench
+on the frozen RTL); the IR trial from `runs/flow_fixes.rst`.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| token-layer, weight stream never stalling | at most 14,400 cycles | 14,370 | bench `test=workload` | met |
-| tail, last weight beat to last output beat | at most 40 cycles | 29 | bench `test=workload` | met |
-| core clock at SS, 0.63 V, 100 C | 1,111 ps | flow's extraction of run 7: setup +27.99 ps, hold +1.43 ps; signoff run B (run 6): +22.7 ps on every register path, -970 ps on the 1 ns bound of `scan_en` | run 7 ECO stage; signoff run B | open until run 7's sign-off |
-| hold at FF, both modes | no violation | run 6: -12.6 ps at the input memories' write data after the ECO round | signoff run B | open until run 7's sign-off |
+| token-layer, weight stream never stalling | at most 14,400 cycles | 14,370 | signoff run 7 (bench, `test=workload`) | met |
+| tail, last weight beat to last output beat | at most 40 cycles | 29 | signoff run 7 (bench, `test=workload`) | met |
+| core clock at SS, 0.63 V, 100 C | 1,111 ps | +28.0 ps on every register path; the 1 ns bound of `scan_en` met by 335.8 ps | signoff run 7 (slack) | met |
+| hold at FF, both modes | no violation | +7.1 ps in func and in shift | signoff run 7 (slack) | met |
+| slew | at most 320 ps | 28 scan enables over at SS (347.3 ps), 30 at FF (367.9 ps) | signoff run 7 (electrical) | missed (flow fixed after run 7) |
 | clock insertion, both modes | at most 350 ps | 314.7 ps in func and in shift at SS, 185.7 ps at FF | `scripts/clock_report.tcl`, run 7 final | met |
 | clock skew, both modes | at most 80 ps | 76.9 ps in func, 40.5 to 71.8 ps on the shift clocks at SS | `scripts/clock_report.tcl`, run 7 final | met |
-| macro clock ahead of its registers (plan) | 20 to 40 ps | 9 of 16 pins in the range; high weight banks 42 and 43 ps after, input memory 0 9 ps after | `scripts/clock_report.tcl`, run 7 final | partly met (tree-stage fix after run 7) |
+| macro clock ahead of its registers (plan) | 20 to 40 ps | 8 of 16 pins in the range; high weight banks 42 and 43 ps after, input memory 0 9 ps after, five more under 20 ps ahead | `scripts/clock_report.tcl`, run 7 final | partly met (tree-stage fix after run 7) |
 | SLVT share | at most 35% of cells | 1.1% (789 of 73,186) | `scripts/check_floorplan.tcl`, run 7 final | met |
 | hold buffers | under 10% of cell area | 4.85% (6,608 buffers) | `scripts/hold_buffers.tcl`, run 7 final | met |
 | aspect ratio | 1.5:1 | 1.500 (264.9 x 176.6 um core, 267.0 x 178.7 um die) | `scripts/check_floorplan.tcl`, run 7 final | met |
@@ -46,10 +49,10 @@ bench rows from commit ee56df8; the IR trial from `runs/flow_fixes.rst`.
 | pin sides, macro orientation | as specified | as specified | `scripts/check_floorplan.tcl`, run 7 final | met |
 | scan | 16 chains in four groups | 16 chains, four per group, all shift correctly on the final netlist | `scripts/scan_shift.sh`, run 7 final | met |
 | scan group balance (plan) | largest at most 1.3 times smallest | 1.22 (2,099, 2,082, 2,537, 2,447 flops) | flow `5_scan`, run 7 | met |
-| signal layers | M1 to M7 | M2 to M7 | signoff run A (routing) | met in run 6 |
-| DRC, LVS | no class of error beyond a stock block's | run 6: 0 violations (42,701 markers in rules that stock blocks break), LVS by connectivity | signoff run A | met in run 6 |
-| static IR drop, both modes | at most 3% at 1.25 times the heavier workload | grid of commit 95dd38c on run 7: VDD 1.34%, VSS 1.44% at the functional workload's 81.99 mW, 1.80% at 1.25 times; run 7's own grid: VSS 4.79% | `signoff --only power,ir` trials on run 7 | met in trial, open in a full run |
-| size | about 51,000 placed cells | 73,186 standard cells without fill (floorplan check), 62,931 synthesized | run 7 | over the estimate |
+| signal layers | M1 to M7 | M2 to M7, nothing above | signoff run 7 (routing) | met |
+| DRC, LVS | no class of error beyond a stock block's | 0 violations (56,880 markers in 17 rules that stock blocks break), LVS by connectivity | signoff run 7 | met |
+| static IR drop, both modes | at most 3% at 1.25 times the heavier workload | run 7: VSS 4.79% at the functional workload's 82.0 mW (5.98% scaled), 0.69% in shift (5.40% scaled); grid of commit 95dd38c on run 7's database: VDD 1.34%, VSS 1.44% (1.80% scaled) | signoff run 7, `scripts/ir_scaled.tcl`; trial in `runs/flow_fixes.rst` | missed in run 7, met in the trial |
+| size | about 51,000 placed cells | 73,186 placed cells, 62,918 synthesized (signoff's counts) | signoff run 7 (size) | 44% over the placed estimate |
 
 The core was sized at 52% utilization with a 6% allowance for scan, the
 clock tree and repair. Scan alone took about 7%, so the routed design sits
@@ -69,24 +72,36 @@ What is closed: the specification (`doc/`), the bit-exact reference model,
 the RTL at LANES = 8 with the scan groups balanced, the self-checking
 testbench (eleven runs), coverage (99% of lines, 98% of branches) and
 mutants (28 of 30, 20 of 20 in control logic), the four-state reset check,
-`make signoff` from a clean checkout to GDS with the hand-off views (run 7),
-the clock tree targets on routed parasitics in both modes and corners,
-hold buffers, SLVT share, floorplan, and the scan shift simulation through
-all 16 chains of run 7's final netlist. The ECO stage now runs in two
-sessions and ended cleanly in run 7 (run 6's single session crashed at
-its end).
+and `make signoff` from a clean checkout to GDS with the hand-off views
+(run 7). In run 7's `signoff`: timing in both modes at every corner, the
+`scan_en` bound, clocks, gatesim on the final netlist, equiv, DRC, LVS,
+routing, power in both workloads and the shift workload's IR drop. The
+project's own checks on run 7: clock insertion and skew in both modes and
+corners, hold buffers, SLVT share, floorplan, four-state reset and the scan
+shift through all 16 chains. The ECO stage runs in two sessions and ended
+cleanly in run 7 (run 6's single session crashed at its end).
 
-What is open is listed in `signoff/pending` and in `runs/`:
-run 7's `signoff` result; the slew of 30 scan enables under one `scan_en`
-leaf in run 7 (368 ps against 320 ps, fixed in the flow after run 7); the
-IR drop of run 7's own grid (the grid of commit 95dd38c passes in a trial
-on run 7, not yet in a full run); the macro clock offsets of the plan
-(R5) for the high weight banks (fixed after run 7) and for pins whose
-nearest register is not representative; the utilization above 52%; the
-placed cells over the 51,000 estimate; and detailed routing time (82
-minutes, and as long again for any ECO change, which the ECO stage now
-avoids where nothing is missed). The block is flat, so no flat-timing check
-across a hierarchy applies.
+What is open, listed in `signoff/pending` with figures and in `runs/`:
+
+- `electrical`: 28 to 30 scan enables over the 320 ps slew limit under one
+  leaf of run 7's `scan_en` tree; the flow now plants finer leaves with a
+  slew margin (trial at placement: 255 ps), not yet routed.
+- `rtl`: 50 registers that the check cannot match by name, because the
+  synthesis script's register names carry other bit indices than the RTL
+  for two token-shift registers; equiv proves the final netlist equal to
+  the synthesized one.
+- `ir` and the scaled IR check: VSS 4.79% in run 7; the grid of commit
+  95dd38c gives 1.44% in a trial on run 7's database, not yet in a full
+  run.
+- `record`: written by the first passing run.
+- the plan's macro clock offsets (R5) for eight of 16 pins (the high banks'
+  case fixed after run 7), while hold buffers stay at 4.85%;
+- utilization 54.8% against 52%, and 73,186 placed cells against the
+  51,000 estimate;
+- detailed routing time: 82 minutes for the block, and as long again for
+  any ECO change.
+
+The block is flat, so no flat-timing check across a hierarchy applies.
 
 ## Repository
 
