@@ -191,6 +191,12 @@ clone has no lock to compare), frozen, antenna, rebuilt, levels, faults.
   82.0 mW, listed misses.
 - record: no passing run yet.
 
+Power counts each macro's own power from the kit's fakeram Liberty and adds
+the specification's SRAM figures (``power.macro_mw``, which signoff adds to
+each instance), so the SRAM power, and with it the drop, is above what the
+specification's figures alone give. The fakeram views are typical-only
+models, so power and IR drop are estimates.
+
 Worst paths (signoff's reports, extracted parasitics):
 
 .. list-table::

@@ -92,7 +92,8 @@ What is open, listed in `signoff/pending` with figures and in `runs/`:
   the synthesized one.
 - `ir` and the scaled IR check: VSS 4.79% in run 7; the grid of commit
   95dd38c gives 1.44% in a trial on run 7's database, not yet in a full
-  run.
+  run. Both count the fakeram Liberty's own macro power besides the
+  specification's SRAM figures, so they are pessimistic estimates.
 - `record`: written by the first passing run.
 - the plan's macro clock offsets (R5) for eight of 16 pins (the high banks'
   case fixed after run 7), while hold buffers stay at 4.85%;
