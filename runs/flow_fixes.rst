@@ -254,3 +254,24 @@ the register files get a macro grid of their own with M5 straps tied to the
 core grid's M6, and M8 carries two 1.8 um straps of each rail at every bump
 row (VDD 6 and 2 um below, VSS 2 and 6 um above) and the same again halfway.
 They have not been through routing and sign-off in a full run.
+
+All fixes together, to global route (run 8, partial)
+----------------------------------------------------
+
+Commit 95dd38c, which holds every fix above, was built in a clean clone on
+6 threads through the tree stage (``make cts``) and then through global
+routing and its repair only (the routing stage's script up to detailed
+routing), to judge the fixes together before a full run:
+
+- placement: 140 leaf and 12 branch buffers in the ``scan_en`` tree, setup
+  -26.9 ps with ideal clocks;
+- tree: setup +0.85 ps, hold +8.85 ps, ten rotation-counter delay cells;
+- global route with the new grid (M5 straps over the register files): no
+  overflow (M2 36.1%, M3 30.1%, M4 17.4%, M5 6.0% of the adjusted tracks);
+- repair at global route: 21 slew buffers in 11 nets (run 7: 58 in 28),
+  no pin over the slew or capacitance limit afterwards, setup +0.88 ps,
+  hold +16.97 ps, but 2,341 hold buffers where run 7 took 515. That rise
+  is not yet explained; the hold-buffer check after routing will show
+  whether the 10% limit is at risk.
+
+Detailed routing, the ECO stage and sign-off of run 8 have not been run.
