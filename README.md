@@ -64,7 +64,8 @@ The RTL is frozen at commit 29c5054. Later RTL changes need a reason from
 a report, a review or a failing test. Run 7 builds that RTL with
 `synth -nofsm` (a synthesis setting, not an RTL change) into a
 267.0 x 178.7 um die with a 264.9 x 176.6 um core, 54.8% utilization
-routed and 62,931 synthesized cells.
+routed, 62,931 synthesized cells (62,918 by signoff's count) and 73,186
+placed cells without fill.
 
 ## Closed and open
 
