@@ -270,8 +270,11 @@ routing), to judge the fixes together before a full run:
   overflow (M2 36.1%, M3 30.1%, M4 17.4%, M5 6.0% of the adjusted tracks);
 - repair at global route: 21 slew buffers in 11 nets (run 7: 58 in 28),
   no pin over the slew or capacitance limit afterwards, setup +0.88 ps,
-  hold +16.97 ps, but 2,341 hold buffers where run 7 took 515. That rise
-  is not yet explained; the hold-buffer check after routing will show
-  whether the 10% limit is at risk.
+  hold +16.97 ps, with 2,341 hold buffers where run 7 took 515. The hold
+  repair started from the same misses (2,231 endpoints and -30.5 ps,
+  against 2,105 and -30.5 ps in run 7) and grew the cell area by 0.7%
+  against 0.6%, so the buffers are more but smaller; why the resizer chose
+  so differently is not known. The hold-buffer check after routing will
+  show the share against the 10% limit (run 7: 4.85%).
 
 Detailed routing, the ECO stage and sign-off of run 8 have not been run.
