@@ -278,3 +278,26 @@ routing), to judge the fixes together before a full run:
   show the share against the 10% limit (run 7: 4.85%).
 
 Detailed routing, the ECO stage and sign-off of run 8 have not been run.
+
+After run 7: the rtl check's register names
+-------------------------------------------
+
+``points.txt`` of run 7's ``rtl`` check lists the token shift's
+``product_1`` and ``scaled_2`` registers twice: bits of the second element
+as "only in the RTL" (``product_1[1][7]`` to ``[15]``, ``scaled_2[1][0]``
+to ``[19]``) and bits of the first element above its width as "only in the
+final netlist" (``product_1[0][23]`` to ``[31]``, ``scaled_2[0][20]`` to
+``[39]``). Both are two-element unpacked arrays (``logic [15:0] product_1
+[2]``), which synthesis flattens into one wire each; the flops, named after
+that wire, carry the second element under the first element's name with
+higher indices. The 50 registers whose next states differed are those
+that they feed (``difference_3`` and others).
+
+Fix: a ``[[retimed]]`` entry in ``signoff/wkv_engine.toml`` lists the two
+arrays with that reason, so what they feed rests on the check's random
+runs. ``signoff run --only rtl`` on run 7's final database with it: all
+items pass (the only failure left was the pending row, now removed); 714
+of 30,761 compare points rest on 20,000 random cycles, the rest are
+proved. The other RTL registers without a partner (low bits of four
+recurrence sums, one bit of ``inverse_mantissa``) are constant bits that
+synthesis removed and fail nothing.
