@@ -107,3 +107,15 @@ max = 14400
 [[goal]]
 figure = "bench_tail_cycles"
 max = 40
+
+# outline: 1.5:1 wide at 52% utilization of the frozen RTL's routed design
+[[goal]]
+figure = "die_area_um2"
+min = 49600
+max = 51000
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.48
+max = 1.52
