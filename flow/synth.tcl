@@ -16,6 +16,17 @@ set files [exec python3 -c {import json; print(" ".join(json.load(open("design.j
 read_slang --top $design {*}$files
 hierarchy -check -top $design
 
+# Small arrays to word registers
+# Each unpacked array becomes one register per element, named after the
+# element (product_1[1]), before the coarse pass can merge the write ports
+# of an array's elements into one wide word. Merged, the token shift's
+# product_1[1] and scaled_2[1] came out as upper bits of element 0, and
+# signoff's rtl check could not pair them with the RTL by name.
+yosys proc
+memory_collect
+memory_map
+opt_clean
+
 # Coarse and fine synthesis
 # Booth multipliers and Kogge-Stone carry chains, since the lanes' and the
 # recurrence's multiply-adds set the clock. State machines keep the encoding

@@ -83,16 +83,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"
 
-# Yosys flattens the token shift's two-element unpacked arrays product_1
-# and scaled_2 into one wire each and names the flops after it, so the
-# second element's bits carry the first element's name with higher indices
-# (product_1[1][7] is the flop u_token_shift.product_1[0][23]). The rtl
-# check cannot pair them by name; run 7 failed on the 50 registers that
-# they feed.
-[[retimed]]
-registers = ["u_token_shift.product_1*", "u_token_shift.scaled_2*"]
-reason = "synthesis renames the second element of these unpacked arrays as upper bits of the first"
-
 # register port: request and acknowledge through two-flop synchronizers
 [[crossing]]
 scheme = "synchroniser"
