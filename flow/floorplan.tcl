@@ -18,8 +18,12 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Core size
-# Macros plus the synthesized cells with 6% for scan, the clock tree, repair
-# and hold buffers, at 52% utilization and 1.5:1 wide.
+# Macros plus the synthesized cells grown by 19% for scan, the clock tree,
+# repair and hold buffers, at 52% utilization and 1.5:1 wide. Run 7's
+# standard cells grew from 8,376 um2 after synthesis to 9,939 um2 routed
+# (cell outlines), and its taps and end caps took 0.54% of the core.
+set growth 1.19
+set tap_share 0.0054
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -31,7 +35,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($macro_area + 1.06 * $cell_area) / 0.52}]
+set core_area [expr {($macro_area + $growth * $cell_area) / (0.52 - $tap_share)}]
 set core_width [expr {round(sqrt($core_area * 1.5) / 0.054) * 0.054}]
 set core_height [expr {round(sqrt($core_area / 1.5) / 0.27) * 0.27}]
 puts [format "Core: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
@@ -90,31 +94,38 @@ proc put {name x y orientation} {
     -location [list [expr {$::margin + $x}] [expr {$::margin + $y}]]
 }
 
-set ingress 10.0
+set ingress 12.0
 set bank_width 33.25
 set bank_height 46.8
-set channel 20.0
+set channel 22.0
 set tall_width 16.72
 set tall_height 84.0
 set north_row [expr {$core_height - 0.1}]
 set regfile_width 8.36
 
 # South band
-# What the banks, channels and parameter macros leave of the width is shared
-# equally by the west margin, the gap between the pairs, the gap before the
-# parameter macros and the east margin.
-set gap [expr {($core_width - 4 * $bank_width - 2 * $channel - 2 * $regfile_width - 12.0) / 4}]
-if {$gap < 6.0} {
+# What the banks, channels and parameter macros leave of the width goes to
+# the west margin, the gap between the pairs, the gap before the parameter
+# macros and the east margin in shares of 3:6:4:3. Run 7's routed wires
+# crowded the channels and the ingress strip between the pairs, while the
+# south-west and south-east corners stayed empty, so the channels are 2 um
+# wider, the ingress strip 2 um taller and the gap between the pairs gets
+# a double share.
+set share [expr {($core_width - 4 * $bank_width - 2 * $channel - 2 * $regfile_width - 12.0) / 16}]
+set west_gap [expr {3 * $share}]
+set pair_gap [expr {6 * $share}]
+set parameter_gap [expr {4 * $share}]
+if {$west_gap < 6.0} {
   error "the south band does not fit a core $core_width um wide"
 }
 
 # Weight banks
-# Each pair faces a 20 um channel, the left bank S and the right one FS, so
+# Each pair faces its channel, the left bank S and the right one FS, so
 # the read data are at the top, toward the lanes, and the write data run
 # south to the ingress strip past only the control pins. Pair A (banks of
 # lanes 0 to 3) is in the west half, pair B in the east half.
-set x $gap
-foreach pair [list $banks_low $banks_high] {
+set x $west_gap
+foreach pair [list $banks_low $banks_high] gap [list $pair_gap $parameter_gap] {
   put [lindex $pair 0] $x $ingress R180
   put [lindex $pair 1] [expr {$x + $bank_width + $channel}] $ingress MX
   set x [expr {$x + 2 * $bank_width + $channel + $gap}]
@@ -192,8 +203,8 @@ set high_half {}
 for {set bit 0} {$bit < 256} {incr bit} {
   lappend [expr {$bit < 128 ? "low_half" : "high_half"}] wgt_tdata\[$bit\]
 }
-set pair_a [expr {$margin + $gap}]
-set pair_b [expr {$pair_a + 2 * $bank_width + $channel + $gap}]
+set pair_a [expr {$margin + $west_gap}]
+set pair_b [expr {$pair_a + 2 * $bank_width + $channel + $pair_gap}]
 set pair_width [expr {2 * $bank_width + $channel}]
 set_io_pin_constraint -pin_names $low_half -region bottom:$pair_a-[expr {$pair_a + $pair_width}]
 set_io_pin_constraint -pin_names $high_half -region bottom:$pair_b-[expr {$pair_b + $pair_width}]

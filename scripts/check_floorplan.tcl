@@ -12,8 +12,8 @@ proc um {value} {
 }
 
 # Utilization and aspect ratio
-# Cells, taps and macros over the core: 52% at sign-off once the clock tree
-# and repair have added their 6%, so 46 to 55% here.
+# Cells, taps and macros over the core: 52% within a point once routed,
+# and 46 to 53% before the clock tree and repair have added their share.
 set core [$block getCoreArea]
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
@@ -36,8 +36,16 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * $used / ($core_width * $core_height)}]
 set aspect [expr {$core_width / $core_height}]
 puts [format "Utilization %.1f%%, core %.1f x %.1f um, aspect %.3f" $utilization $core_width $core_height $aspect]
-if {$utilization < 46.0 || $utilization > 55.0} {
-  fail [format "utilization %.1f%% is outside 46 to 55%%" $utilization]
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+lassign [expr {$routed ? {51.0 53.0} : {46.0 53.0}}] low high
+if {$utilization < $low || $utilization > $high} {
+  fail [format "utilization %.1f%% is outside %.0f to %.0f%%" $utilization $low $high]
 }
 if {abs($aspect - 1.5) > 0.02} {
   fail [format "aspect ratio %.3f is not 1.5" $aspect]
