@@ -56,7 +56,7 @@ foreach inst [$block getInsts] {
 # The tree builder puts macro clock pins on a tree of their own and clocks
 # them far from their registers. They are taken off before the tree and
 # hung after it, each through a buffer of its own, on the net two buffers
-# above the nearest register of their own group. A macro is then clocked
+# above one of the registers that launch into it. A macro is then clocked
 # about a buffer delay ahead of the registers that launch into it, which
 # keeps hold repair at its inputs small. The buffer keeps the pin's 25 fF
 # off the branch, which slowed the branch's registers by up to 150 ps.
@@ -145,9 +145,13 @@ insert_buffer -net clk -buffer_cell BUFx12f_ASAP7_75t_SL -location [list $x $y] 
   -buffer_name clkbuf_port -net_name clk_port
 
 # Macro clocks back on the tree, each behind its own buffer
-# Only registers whose clock comes through buffers alone from the macro's own
-# clock net qualify. A register behind a unit clock gate would hang the
-# macro on a clock that stops while its unit idles.
+# A macro hangs on the net two buffers above one of the registers that
+# launch into its inputs: the one whose clock arrives nearest their mean.
+# Run 7 took the register nearest the macro, which for some macros sat on
+# a leaf far from the launching registers' arrival. Only registers whose
+# clock comes through buffers alone from the macro's own clock net qualify.
+# A register behind a unit clock gate would hang the macro on a clock that
+# stops while its unit idles.
 proc clock_source {net} {
   while {[$net getFirstOutput] ne "NULL"} {
     set driver [[$net getFirstOutput] getInst]
@@ -158,31 +162,69 @@ proc clock_source {net} {
   }
   return $net
 }
-array set registers_of {0 {} 1 {} 2 {} 3 {}}
+proc clock_arrival {iterm} {
+  get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise
+}
+proc mean_arrival {iterms} {
+  set total 0.0
+  foreach iterm $iterms {
+    set total [expr {$total + [clock_arrival $iterm]}]
+  }
+  expr {$total / [llength $iterms]}
+}
+
+# Registers that launch into a macro clock pin's own inputs: every input
+# for clk, the r* inputs for rclk and the w* inputs for wclk
+proc launching_registers {iterm group} {
+  set inst [[$iterm getInst] getName]
+  set clock [[$iterm getMTerm] getName]
+  set inputs {}
+  foreach input [get_pins -of_objects [get_cells $inst] -filter "direction == input"] {
+    set name [get_property $input lib_pin_name]
+    if {$name ni {clk rclk wclk} && ($clock eq "clk" || [string index $clock 0] eq [string index $name 0])} {
+      lappend inputs $input
+    }
+  }
+  set block [ord::get_db_block]
+  set registers {}
+  foreach start [get_fanin -to $inputs -startpoints_only -only_cells -flat] {
+    set register [[$block findInst [get_full_name $start]] findITerm CLK]
+    if {$register ne "NULL" && [clock_group $register] == $group} {
+      lappend registers $register
+    }
+  }
+  return $registers
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set registers_of [dict create 0 {} 1 {} 2 {} 3 {}]
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     set iterm [$inst findITerm CLK]
-    lappend registers_of([clock_group $iterm]) $iterm
+    dict lappend registers_of [clock_group $iterm] $iterm
   }
 }
 set macro_count 0
 foreach {iterm group source} $macro_clocks {
-  lassign [$iterm getAvgXY] found x y
-  set best ""
-  set best_distance 1e30
-  foreach register $registers_of($group) {
-    if {[clock_source [$register getNet]] ne $source} {
-      continue
-    }
-    lassign [$register getAvgXY] found rx ry
-    set distance [expr {abs($rx - $x) + abs($ry - $y)}]
-    if {$distance < $best_distance} {
-      set best $register
-      set best_distance $distance
+  set launchers {}
+  foreach register [launching_registers $iterm $group] {
+    if {[clock_source [$register getNet]] eq $source} {
+      lappend launchers $register
     }
   }
-  if {$best eq ""} {
-    error "no register hangs from the clock net of [[$iterm getInst] getName]"
+  if {![llength $launchers]} {
+    error "no register on the clock net of [[$iterm getInst] getName] launches into it"
+  }
+  set mean [mean_arrival $launchers]
+  set best ""
+  foreach register $launchers {
+    set off [expr {abs([clock_arrival $register] - $mean)}]
+    if {$best eq "" || $off < $best_off} {
+      set best $register
+      set best_off $off
+    }
   }
   set net [$best getNet]
   foreach level {1 2} {
@@ -192,7 +234,7 @@ foreach {iterm group source} $macro_clocks {
     }
     set net [[$driver findITerm A] getNet]
   }
-  set macro_register($iterm) $best
+  set macro_launchers($iterm) $launchers
   incr macro_count
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL] clkbuf_macro_$macro_count]
   set macro_net [odb::dbNet_create $block clknet_macro_$macro_count]
@@ -203,8 +245,9 @@ foreach {iterm group source} $macro_clocks {
   lassign [$best getAvgXY] found rx ry
   $buffer setLocation $rx $ry
   $buffer setPlacementStatus PLACED
-  puts [format "%s/%s on %s, %.1f um from %s" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$net getName] [expr {$best_distance / $dbu}] [[$best getInst] getName]]
+  puts [format "%s/%s on %s: %d launching registers at %.1f ps mean, tap register %s at %.1f ps" \
+    [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName] [llength $launchers] \
+    $mean [[$best getInst] getName] [clock_arrival $best]]
 }
 
 set_propagated_clock [all_clocks]
@@ -214,12 +257,9 @@ estimate_parasitics -placement
 # Each group's latest register clock is brought up to the slowest group's by
 # delay buffers in front of its root gate, so that paths between groups see
 # no more skew than paths inside one. A BUFx2 adds about 22 ps here.
-proc clock_arrival {iterm} {
-  get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise
-}
 foreach group {0 1 2 3} {
   set latest($group) 0.0
-  foreach iterm $registers_of($group) {
+  foreach iterm [dict get $registers_of $group] {
     set latest($group) [expr {max($latest($group), [clock_arrival $iterm])}]
   }
 }
@@ -279,17 +319,17 @@ for {set round 1} {$round <= 4} {incr round} {
       continue
     }
     # A macro pin gets a delay cell only while the cell's 25 ps still leave
-    # it ahead of the register that it hangs beside, so that no delay cell
-    # clocks a macro after the registers that launch into it. The skew
+    # it ahead of the mean clock of the registers that launch into it, so
+    # that no delay cell clocks a macro after them. The skew
     # limit comes first: a macro may so end less than the plan's 20 ps
     # ahead. The cell goes in front of the macro's own clock buffer, not in
     # front of the pin: a BUFx2 driving the pin's 25 fF took 86 ps at SS in
     # run 7's tree stage and left the high banks 42 ps after their registers.
-    if {[info exists macro_register($iterm)]} {
-      if {$arrival > [clock_arrival $macro_register($iterm)] - 25.0} {
-        puts [format "Skew round %d: %s/%s kept at %.1f ps, its register at %.1f ps" $round \
-          [[$iterm getInst] getName] [[$iterm getMTerm] getName] $arrival \
-          [clock_arrival $macro_register($iterm)]]
+    if {[info exists macro_launchers($iterm)]} {
+      set mean [mean_arrival $macro_launchers($iterm)]
+      if {$arrival > $mean - 25.0} {
+        puts [format "Skew round %d: %s/%s kept at %.1f ps, its launching registers at %.1f ps" $round \
+          [[$iterm getInst] getName] [[$iterm getMTerm] getName] $arrival $mean]
         continue
       }
       set iterm [[[$iterm getNet] getFirstOutput] getInst]
