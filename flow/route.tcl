@@ -43,9 +43,12 @@ report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 report_tns -min
+write_db $build/8_groute.odb
 
 # Detailed route
-set route_options [list -output_drc $reports/route_drc.rpt -verbose 1]
+# A violation report after every pass shows where the first pass's
+# violations lie, by rule, layer and place.
+set route_options [list -output_drc $reports/route_drc.rpt -drc_report_iter_step 1 -verbose 1]
 detailed_route {*}$route_options
 
 # Antennas
