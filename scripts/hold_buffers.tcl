@@ -41,6 +41,58 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Hold buffers by the endpoints that they delay
+# A chain of hold buffers is followed to the pins at its end: macro inputs,
+# a flop's data pin (functional paths), its scan input (shift paths between
+# neighbours on a chain), its scan enable, a clock gate or an output port.
+# A buffer whose endpoints are of several kinds is counted under each kind
+# joined by a plus sign. CHECK_HOLD_LIST names a file that gets each hold
+# buffer with its kind, so that two stages' databases can be compared.
+proc endpoint_kinds {net} {
+  set kinds {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set pin [[$iterm getMTerm] getName]
+    if {[regexp {^hold\d+$} [$inst getName]]} {
+      lappend kinds {*}[endpoint_kinds [[$inst findITerm Y] getNet]]
+    } elseif {[$master isBlock]} {
+      lappend kinds macro
+    } elseif {[string match ICG* [$master getName]]} {
+      lappend kinds clock_gate
+    } elseif {[$master isSequential]} {
+      set names {D data SI scan_in SE scan_enable}
+      lappend kinds [expr {[dict exists $names $pin] ? [dict get $names $pin] : "flop_$pin"}]
+    } else {
+      lappend kinds logic
+    }
+  }
+  if {[llength [$net getBTerms]]} {
+    lappend kinds output_port
+  }
+  lsort -unique $kinds
+}
+array set hold_kinds {}
+set hold_list {}
+foreach inst [$block getInsts] {
+  if {[regexp {^hold\d+$} [$inst getName]]} {
+    set kind [join [endpoint_kinds [[$inst findITerm Y] getNet]] +]
+    incr hold_kinds($kind)
+    lappend hold_list "[$inst getName] $kind"
+  }
+}
+foreach kind [lsort [array names hold_kinds]] {
+  puts [format "Endpoints %-32s %6d" $kind $hold_kinds($kind)]
+}
+if {[info exists ::env(CHECK_HOLD_LIST)]} {
+  set list_file [open $::env(CHECK_HOLD_LIST) w]
+  puts $list_file [join [lsort $hold_list] "\n"]
+  close $list_file
+}
+
 # A database before the clock tree has had no hold repair.
 if {!$clock_buffers} {
   fail "no clock buffers: the clock tree and its hold repair are not built"
