@@ -46,7 +46,7 @@ stamps: | $(LOGS)
 	@$(call STAMP,$(FLOW)/8_route.md5,flow/route.tcl $(CONFIG) constraints/flow.sdc)
 	@$(call STAMP,$(FLOW)/8_eco.md5,flow/eco.tcl flow/eco_route.tcl $(CONFIG) constraints/flow.sdc)
 	@$(call STAMP,$(FLOW)/9_finish.md5,flow/finish.tcl $(CONFIG))
-	@$(call STAMP,$(FLOW)/10_views.md5,flow/views.tcl $(CONFIG) constraints/func.sdc constraints/shift.sdc)
+	@$(call STAMP,$(FLOW)/10_views.md5,flow/views.tcl flow/view_constraints.tcl $(CONFIG) constraints/func.sdc constraints/shift.sdc)
 
 $(FLOW)/%.md5: stamps ;
 
@@ -134,15 +134,22 @@ clean-flow:
 	rm -rf $(FLOW)
 
 # Hand-off views: GDS, abstract, timing models of both corners, netlist,
-# SPEF and the mode constraints
+# SPEF and stand-alone constraints of both modes. Each corner and mode is
+# read in a session of its own.
 .PHONY: views
-views: $(FLOW)/views/wkv_engine_fast.lib
+views: $(FLOW)/views/wkv_engine_shift.sdc
 
-$(FLOW)/views/wkv_engine_slow.lib: $(FLOW)/final.gds $(FLOW)/10_views.md5
-	VIEW_CORNER=slow $(OPENROAD) flow/views.tcl > $(LOGS)/10_views_slow.log 2>&1 || (tail -20 $(LOGS)/10_views_slow.log; exit 1)
+$(FLOW)/views/latency_func_slow.txt: $(FLOW)/final.gds $(FLOW)/10_views.md5
+	VIEW_CORNER=slow VIEW_MODE=func $(OPENROAD) flow/views.tcl > $(LOGS)/10_views_func_slow.log 2>&1 || (tail -20 $(LOGS)/10_views_func_slow.log; exit 1)
 
-$(FLOW)/views/wkv_engine_fast.lib: $(FLOW)/views/wkv_engine_slow.lib
-	VIEW_CORNER=fast $(OPENROAD) flow/views.tcl > $(LOGS)/10_views_fast.log 2>&1 || (tail -20 $(LOGS)/10_views_fast.log; exit 1)
+$(FLOW)/views/latency_func_fast.txt: $(FLOW)/views/latency_func_slow.txt
+	VIEW_CORNER=fast VIEW_MODE=func $(OPENROAD) flow/views.tcl > $(LOGS)/10_views_func_fast.log 2>&1 || (tail -20 $(LOGS)/10_views_func_fast.log; exit 1)
+
+$(FLOW)/views/latency_shift_%.txt: $(FLOW)/views/latency_func_fast.txt
+	VIEW_CORNER=$* VIEW_MODE=shift $(OPENROAD) flow/views.tcl > $(LOGS)/10_views_shift_$*.log 2>&1 || (tail -20 $(LOGS)/10_views_shift_$*.log; exit 1)
+
+$(FLOW)/views/wkv_engine_shift.sdc: $(FLOW)/views/latency_shift_slow.txt $(FLOW)/views/latency_shift_fast.txt
+	tclsh flow/view_constraints.tcl
 	cp $(FLOW)/final.gds $(FLOW)/views/wkv_engine.gds
 
 # IR feed points at the bumps, written into the sign-off configuration

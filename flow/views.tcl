@@ -1,8 +1,10 @@
-# Hand-off views of wkv_engine at one corner
-# Each corner is written in a session of its own, because with both corners
-# loaded the fast timing model takes the slow clock-to-output delays.
+# Hand-off views of wkv_engine at one corner, in one mode
+# Each corner is read in a session of its own, because with both corners
+# loaded the fast timing model takes the slow clock-to-output delays, and a
+# generated clock's latency mixes the corners.
 source flow/config.tcl
 set corner $::env(VIEW_CORNER)
+set mode $::env(VIEW_MODE)
 set views $build/views
 file mkdir $views
 
@@ -18,22 +20,32 @@ foreach macro $macros {
 read_db $build/final.odb
 set_layers
 
-# Functional constraints on the extracted routes
-# The clock ports lose their driving cell, which the timing model would
-# otherwise count into every arc from them.
+# Mode constraints on the extracted routes
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-set_drive 0 [get_ports {clk reg_clk}]
+read_sdc constraints/$mode.sdc
 read_spef $build/8_eco.spef
 set_propagated_clock [all_clocks]
 
-write_timing_model -library_name wkv_engine_$corner $views/wkv_engine_$corner.lib
+# Mean register clock arrival of each clock, which the mode's port budgets
+# count from, for flow/view_constraints.tcl
+set latency_file [open $views/latency_${mode}_$corner.txt w]
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  puts $latency_file [format "%s %.2f" $name [mean_clock_arrival $name]]
+}
+close $latency_file
 
-# Abstract, netlist and constraints, once
-if {$corner eq "slow"} {
+# Timing model
+# The clock ports lose their driving cell, which the model would otherwise
+# count into every arc from them.
+if {$mode eq "func"} {
+  set_drive 0 [get_ports {clk reg_clk}]
+  write_timing_model -library_name wkv_engine_$corner $views/wkv_engine_$corner.lib
+}
+
+# Abstract, netlist and parasitics, once
+if {$mode eq "func" && $corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/wkv_engine.lef
   write_verilog $views/wkv_engine.v
   file copy -force $build/8_eco.spef $views/wkv_engine.spef
-  file copy -force constraints/func.sdc $views/wkv_engine_func.sdc
-  file copy -force constraints/shift.sdc $views/wkv_engine_shift.sdc
 }
