@@ -185,11 +185,14 @@ proc launching_registers {iterm group} {
       lappend inputs $input
     }
   }
-  set block [ord::get_db_block]
   set registers {}
   foreach start [get_fanin -to $inputs -startpoints_only -only_cells -flat] {
-    set register [[$block findInst [get_full_name $start]] findITerm CLK]
-    if {$register ne "NULL" && [clock_group $register] == $group} {
+    set inst [sta::sta_to_db_inst $start]
+    if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} {
+      continue
+    }
+    set register [$inst findITerm CLK]
+    if {[clock_group $register] == $group} {
       lappend registers $register
     }
   }
