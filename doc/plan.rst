@@ -407,20 +407,40 @@ not the main excess.
 Floorplan
 ---------
 
-The core is sized from the synthesized cell area, with 6% added for scan,
-the clock tree, repair and hold buffers, at 52% utilization and 1.5:1 wide:
-(15,447 + 1.06 x 8,360) / 0.52 = 46,750 um2, that is 264.8 x 176.6 um.
-Scan alone turned out to add about 7% of cell area, so the placed design
-sits at 54% and the allowance is spent before the clock tree.
+The core is sized from the synthesized cell area, grown by what run 7
+measured between synthesis and the routed design, at 52% utilization and
+1.5:1 wide. The plan's first allowance of 6% was spent by scan alone. In
+run 7 the standard cells (cell outlines) grew from 8,376 um2 after
+synthesis to 9,939 um2 routed, 19%, through scan flops, repair, the clock
+tree and hold buffers, and taps and end caps took 0.54% of the core. With
+the present synthesis (8,379 um2) that gives
+(15,447 + 1.19 x 8,379) / (0.52 - 0.0054) = 49,394 um2, a core of
+272.2 x 181.4 um and, with the 1.08 um margin that holds the pins, a die
+of 274.4 x 183.6 um (50,375 um2, 1.494 wide). The specification's goals
+for the outline are 49,600 to 51,000 um2 of die and an aspect of 1.48 to
+1.52.
+
+Against run 7's core of 264.9 x 176.6 um the new one is 7.3 um wider and
+4.8 um taller. Run 7's routed track usage (runs/congestion.png) was
+highest at the weight banks' pin edges, in their channels, and in the
+ingress strip between the two bank pairs, where the weight stream enters
+from the south. The south-west and south-east corners held almost no wires.
+So each bank channel grows from 20 to 22 um, the ingress strip from 10 to
+12 um, and the width that the south band leaves is shared 3:6:4:3 by the
+west margin, the gap between the pairs, the gap before the parameter
+macros and the east margin, where run 7 shared it equally. The gap between
+the pairs grows from 15.8 to 24.9 um and each corner shrinks by about
+3 um. The rest of the height goes to the centre band that holds the
+projection array.
 
 The floorplan follows the data. The weight stream enters along the south
 edge, the activations in the west, the results leave in the east, and the
 register port, scan pins, resets and clock sit on the north edge with
 ``clk`` at its middle.
 
-- **South band.** A standard-cell strip of 10 um along the south edge holds
+- **South band.** A standard-cell strip of 12 um along the south edge holds
   the weight ingress. Above it the four banks form two mirrored pairs, each
-  facing a 20 um channel: the left bank of a pair is S and the right one FS,
+  facing a 22 um channel: the left bank of a pair is S and the right one FS,
   so the read-data pins are at the top, toward the lanes, and the write
   data run south past only the control pins. With N or FN banks about
   1,024 nets would cross each channel. Pair A (banks 0 and 1) lies under
