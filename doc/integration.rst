@@ -1,0 +1,352 @@
+Integration of wkv_engine
+=========================
+
+``wkv_engine`` is one flat hard block in ASAP7, the time-mix engine that the
+chip places 32 times. It takes the activation broadcast from the west, the
+weight stream from the shared buffer on the south edge, and sends its results
+east. The register port, the resets, the clock and the scan pins sit on the
+north edge. These notes give what the chip team needs to place, connect,
+clock and power it from the hand-off views, which ``make views`` writes to
+``build/flow/views``.
+
+==================================================  ============================================
+View                                                Content
+==================================================  ============================================
+``wkv_engine.gds``                                  final layout with filler cells
+``wkv_engine.lef``                                  abstract with pins and obstructions
+``wkv_engine_slow.lib``, ``wkv_engine_fast.lib``    timing models at SS (0.63 V, 100 C) and FF,
+                                                    functional mode
+``wkv_engine.v``, ``wkv_engine.spef``               final netlist and its extracted parasitics
+``wkv_engine_func.sdc``, ``wkv_engine_shift.sdc``   stand-alone constraints of each mode,
+                                                    written by ``flow/view_constraints.tcl``
+==================================================  ============================================
+
+Outline and macros
+------------------
+
+The core is 272.21 x 181.44 um and the die 274.37 x 183.60 um, with a
+1.08 um margin around the core that holds the pins. The die covers about
+50,375 um2 at an aspect ratio of 1.494 (the core's is 1.500).
+``flow/floorplan.tcl`` sizes the core from the synthesized cell area and
+computes the macro positions below from it. A change of the netlist
+therefore moves them. All coordinates in these notes are in um from the
+lower-left corner of the die, which is the origin of the abstract and the
+GDS.
+
+The four weight banks fill a band along the south edge, above a 12 um strip
+for the weight ingress registers. They form two mirrored pairs, each facing
+a 22 um channel, with the read data at the top toward the projection array.
+The two parameter memories close the band in the east. The three input
+memories stand in a row in the north-west, 12 um apart, east of an 18 um
+strip that holds the token-shift unit beside the activation pins. The three
+state memories stand in the north-east, also 12 um apart, west of a 16 um
+strip for the output packer, and the results memory lies 24 um west of them
+across the recurrence. The projection array lies between the bank tops
+(y = 59.9) and the north row (y = 98.4).
+
+.. table:: Macro lower-left corners as computed by flow/floorplan.tcl
+
+   ========================================  ==================  ===========  ======================  ======
+   Macro                                     Master              Orientation  x                       y
+   ========================================  ==================  ===========  ======================  ======
+   weight bank, pair A west (lanes 0 to 3)   fakeram7_64x256     S            13.55                   13.08
+   weight bank, pair A east                  fakeram7_64x256     FS           68.80                   13.08
+   weight bank, pair B west (lanes 4 to 7)   fakeram7_64x256     S            126.98                  13.08
+   weight bank, pair B east                  fakeram7_64x256     FS           182.23                  13.08
+   parameter memories 0, 1                   fakeregfile_128x64  FS           232.11, 252.47          26.28
+   input memories 0, 1, 2                    fakeram_256x128     FN           19.08, 47.80, 76.52     98.42
+   results memory                            fakeregfile_64x64   FN           150.77                  154.42
+   state memories 0, 1, 2                    fakeram_256x128     N            183.13, 211.85, 240.57  98.42
+   ========================================  ==================  ===========  ======================  ======
+
+``place_macro`` moves each macro onto the next M4 track, and the database can
+differ from these figures by up to one track in y.
+
+Pins
+----
+
+Signals use M1 to M7, and M8 and M9 carry power only. The signal pins lie on
+M5 along the north and south edges and on M4 along the west and east edges
+(``pin_layer_vertical`` and ``pin_layer_horizontal`` in ``flow/config.tcl``).
+Within each window the pin placer puts a pin next to the logic that it
+serves, at least two tracks from its neighbour. The exact positions are
+those of the abstract.
+
+=====  =====  ==================================================  =========================
+Edge   Layer  Ports                                               Window along the edge
+=====  =====  ==================================================  =========================
+north  M5     ``clk``                                             x = 137.19, the middle
+north  M5     ``reg_clk``, ``reg_rst_n``, ``reg_req``,            x = 123.58 to 150.80
+              ``reg_write``, ``reg_addr[15:0]``,
+              ``reg_wdata[31:0]``, ``reg_ack``,
+              ``reg_rdata[31:0]``, ``rst_n``, ``scan_en``,
+              ``scan_group[1:0]``
+north  M5     ``scan_in[3:0]``, ``scan_out[3:0]`` (group 0)       x = 14.69 to 55.52
+north  M5     ``scan_in[7:4]``, ``scan_out[7:4]`` (group 1)       x = 82.74 to 123.58
+north  M5     ``scan_in[11:8]``, ``scan_out[11:8]`` (group 2)     x = 150.80 to 191.63
+north  M5     ``scan_in[15:12]``, ``scan_out[15:12]`` (group 3)   x = 218.85 to 259.68
+west   M4     ``act_data[79:0]``, ``act_valid``, ``act_ready``    y = 98.52 to 182.52
+east   M4     ``out_data[63:0]``, ``out_valid``, ``out_ready``    y = 98.52 to 182.52
+south  M5     ``wgt_tdata[127:0]``, under pair A                  x = 13.55 to 102.05
+south  M5     ``wgt_tdata[255:128]``, under pair B                x = 126.98 to 215.48
+south  M5     ``wgt_tvalid``, ``wgt_tlast``, ``wgt_tready``       anywhere on the edge
+=====  =====  ==================================================  =========================
+
+Each group's scan pins sit over that group's logic. The supply pins are
+described under "Power".
+
+Clocks
+------
+
+``clk`` enters at the middle of the north edge. The four root clock gates of
+the scan groups stand next to it behind one port buffer, and the tree spreads
+from there on M4 to M7. ``reg_clk`` enters within 14 um of it, among the
+register-port pins, and clocks only the port's registers on that side (about
+100 flip-flops). In functional mode the four root gates are open and all
+registers of the core run on ``clk``. In shift mode the chip drives the
+400 MHz test clock on ``clk``, and ``constraints/shift.sdc`` generates
+``scan_clk0`` to ``scan_clk3`` at the outputs of the four root gates, each
+with a 10 ns period, rising on edges 1, 3, 5 and 7 of ``clk`` (0, 2.5, 5.0
+and 7.5 ns).
+
+The chip lands its clock at matched latency, and for that the block's
+insertion has to be known at the pin. The specification caps it at 350 ps
+with 80 ps of skew in both modes. Run 7's figures include the delay of the
+SDC's BUFx2 driver at the pin (56.7 ps from the pin to the root gate at SS
+on the longest path), which the chip's driver replaces.
+
+.. table:: Clock insertion from the clk pin in run 7 (run record "Run 7: make signoff from a clean checkout", section "Project checks on the final database")
+
+   ============  ======================  ==========================  ==========================  ========================
+   Mode, corner  Clock                   Max (ps)                    Min (ps)                    Skew (ps)
+   ============  ======================  ==========================  ==========================  ========================
+   func, SS      ``clk``                 314.7                       237.8                       76.9
+   func, FF      ``clk``                 185.7                       131.5                       54.1
+   shift, SS     ``scan_clk0`` to ``3``  314.7, 299.5, 300.4, 309.6  242.9, 239.0, 237.8, 269.1  71.8, 60.5, 62.6, 40.5
+   shift, FF     ``scan_clk0`` to ``3``  185.7, 176.6, 179.6, 172.3  133.6, 131.5, 136.9, 145.2  52.1, 45.0, 42.7, 27.2
+   both          ``reg_clk``             not measured                not measured                not measured
+   ============  ======================  ==========================  ==========================  ========================
+
+The port budgets below count from each clock's mean register arrival (M),
+which each hand-off SDC states in a comment above that clock's budgets.
+
+.. table:: Mean register clock arrival M in the release run
+
+   =====  ============================================  ===========  ===========
+   Mode   Clock                                         SS (ps)      FF (ps)
+   =====  ============================================  ===========  ===========
+   func   ``clk``, ``reg_clk``                          RUN_PENDING  RUN_PENDING
+   shift  ``clk``, ``scan_clk0`` to ``3``, ``reg_clk``  RUN_PENDING  RUN_PENDING
+   =====  ============================================  ===========  ===========
+
+Port budgets
+------------
+
+Each input goes straight into a register and each output comes straight
+from one. A budget is the chip's share of the cycle, outside the block. It
+is the ``-max`` delay of the port, and the ``-min`` delay is 0 on all ports.
+The external driver is taken as BUFx2 and the load as 5 fF.
+
+=====================================  ======================================  ===============  ==================================
+Interface                              Ports                                   Budget, in/out   Reference clock (func / shift)
+=====================================  ======================================  ===============  ==================================
+activation                             ``act_*``                               445 ps           ``clk`` / ``scan_clk0``
+weight stream, low half and control    ``wgt_tdata[127:0]``, ``wgt_tvalid``,   610 ps           ``clk`` / ``scan_clk1``
+                                       ``wgt_tlast``, ``wgt_tready``
+weight stream, high half               ``wgt_tdata[255:128]``                  610 ps           ``clk`` / ``scan_clk2``
+output                                 ``out_*``                               500 ps           ``clk`` / ``scan_clk0``
+register port                          ``reg_req``, ``reg_write``,             4 ns             ``reg_clk`` / ``reg_clk``
+                                       ``reg_addr``, ``reg_wdata``,
+                                       ``reg_ack``, ``reg_rdata``
+scan chains                            ``scan_in[n]``, ``scan_out[n]``         100 ps / 1.0 ns  ``clk`` / group n / 4's clock
+shift phase                            ``scan_group[1:0]``                     100 ps / 1.0 ns  ``clk`` / ``clk``
+resets, scan enable                    ``rst_n``, ``reg_rst_n``, ``scan_en``   none             asynchronous, 1 ns inside the block
+=====================================  ======================================  ===============  ==================================
+
+The 100 ps of the scan pins in functional mode is nominal, because they
+carry nothing there. The streams are idle in shift but keep their budgets
+against the group clock of the registers behind them.
+
+The mode SDCs (``constraints/func.sdc`` and ``constraints/shift.sdc``) time a
+port against a reference pin at the block's mean register clock arrival M,
+not against the edge at the ``clk`` pin. An input delay of 445 ps thus means
+that the data reach the pin 445 ps after the block's registers see the edge.
+The hand-off SDCs carry the same budgets as plain numbers against the pin.
+An input delay grows by M and an output delay shrinks by it, with M at SS
+for ``-max`` and at FF for ``-min``. The activation's inputs become
+``-max 445 + M(SS)`` and ``-min M(FF)``, and its output ``-max 445 - M(SS)``
+and ``-min -M(FF)``.
+
+For the chip this means that both ends of a port are taken to be clocked by
+the same edge at the same time. Take L as the latency at which the chip's
+clock reaches the registers at the far end of a port, and T as its arrival
+at the block's ``clk`` pin. The block's registers then see the edge at T + M,
+and the budget holds as written when T + M = L. The chip clock must
+therefore reach the ``clk`` pin M earlier than it reaches the neighbour's
+registers, and the top's clock tree should treat the ``clk`` pin as a sink
+with an insertion of M. A mismatch d = T + M - L moves time between the two
+sides. A block that is clocked late by d gives the outside d more for setup
+on its inputs and needs d more minimum delay on them for hold, and on its
+outputs it takes d from the outside's setup time. M differs between SS and
+FF, so the match has to hold at both corners, and what is left over belongs
+to the top's skew budget. The same holds for ``reg_clk`` against its M, and
+in shift for each group clock against the test-clock edge that pulses it.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``reg_rst_n`` the register-port domain.
+Both are asynchronous, active low, and enter through two-flop synchronizers,
+``rst_n`` on ``clk`` and ``reg_rst_n`` on ``reg_clk``. ``reg_rst_n`` also
+passes a synchronizer on ``clk``, because it resets the core side of the
+register handshake. Both clocks must run while either reset is low.
+``rst_n`` must stay low for at least two ``clk`` cycles and ``reg_rst_n`` for
+at least two cycles of the slower clock. Each acts two to three cycles after
+its edge, and the 13 memories keep their contents through both.
+
+The two may be released in either order. The interface specification,
+section "Resets", gives the outcome of each reset alone and of both, among
+them a register request that meets a core reset, which waits and is
+performed once after it. After a core reset both streams restart at a layer
+boundary, and the host must start a new sequence if a token-layer was
+abandoned. At power-up we assert both with the clocks running.
+``scan_en`` must be low for at least one ``clk`` edge before it first rises,
+because that edge clears the shift rotation.
+
+Scan
+----
+
+``scan_en`` selects shift mode and may change only while no token-layer is in
+progress and the test clock is stopped low. Its path inside the block is
+bounded at 1 ns. After each change the test clock must stay low for that
+time plus the chip's delay to the pin. Counting the first ``clk`` edge
+after ``scan_en`` rises as edge 0, edge k pulses group k mod 4. The first
+edge thus clocks group 0. ``scan_group`` shows the group that the next edge
+will clock, and it reads 0 in functional mode. While ``scan_en`` is high, all
+memory chip enables are held low and the memories keep their contents.
+Shifting overwrites the scanned flip-flops, and ``rst_n`` must be applied
+after shift mode and before the next transfer.
+
+There are 16 chains, four in each group, and chain n (``scan_in[n]`` to
+``scan_out[n]``) lies in group n / 4. The scan stage (``flow/scan.tcl``) cuts
+each group's flip-flops into four strips of equal count and logs each length
+in a line ``Chain n (group g): N flops``. Each stage inverts, because the
+scan flip-flop's only output is QN, and a chain of odd length inverts its
+data end to end. The synchronizers, the rotation counter and the
+``reg_clk`` flip-flops are not scanned.
+
+.. table:: Scan groups, with the flip-flop counts of run 7 (run record "Run 7: make signoff from a clean checkout", section "Stages")
+
+   =====  ========  =============  ===================  ==========================
+   Group  Chains    Clock          Flip-flops in run 7  Chain lengths, release run
+   =====  ========  =============  ===================  ==========================
+   0      0 to 3    ``scan_clk0``  2,099                RUN_PENDING
+   1      4 to 7    ``scan_clk1``  2,082                RUN_PENDING
+   2      8 to 11   ``scan_clk2``  2,537                RUN_PENDING
+   3      12 to 15  ``scan_clk3``  2,447                RUN_PENDING
+   =====  ========  =============  ===================  ==========================
+
+``scan_in[n]`` and ``scan_out[n]`` have 1.0 ns in and out against the clock
+of their group, taken at its mean arrival, and ``scan_group`` has 1.0 ns out
+against ``clk``. The chip launches ``scan_in[n]`` from the test-clock edge
+that pulses group n / 4, and the block captures it on that group's next
+edge, 10 ns later. ``scan_out[n]`` changes after the group's edge and is
+captured by the chip on the group's next edge.
+
+Register port
+-------------
+
+The register port is a four-phase request/acknowledge handshake on
+``reg_clk`` (100 MHz, asynchronous to ``clk``), with a 16-bit byte address
+and 32-bit data. The requester holds ``reg_write``, ``reg_addr`` and
+``reg_wdata`` stable while ``reg_req`` is high. The engine performs the
+access once in the core domain and raises ``reg_ack``, and read data are
+valid while ``reg_ack`` is high. The handshake, its latency and the register
+map are given in the interface specification, section "Register port". The
+chip's side has 4 ns of the 10 ns cycle in each direction.
+
+Power
+-----
+
+The supply pins of the abstract are the block's M9 straps. Each rail runs
+in bundles of three 1.8 um vertical straps 4 um apart, centred under its bump
+columns, over the height of the core. ``flow/pdn.tcl`` places the bump array
+at a 50 um pitch for each rail, centred on the die. VDD and VSS share the
+bump rows and alternate along them, with VSS 25 um to the right of VDD. M8
+carries both rails at every bump row and halfway between the rows.
+
+.. table:: Bump centres assumed by flow/pdn.tcl
+
+   ====  ==========================================  ==============================  =====
+   Rail  x                                           y                               Bumps
+   ====  ==========================================  ==============================  =====
+   VDD   12.19, 62.19, 112.19, 162.19, 212.19,       16.80, 66.80, 116.80, 166.80    24
+         262.19
+   VSS   37.19, 87.19, 137.19, 187.19, 237.19        16.80, 66.80, 116.80, 166.80    20
+   ====  ==========================================  ==============================  =====
+
+A bump must land on its rail's M9 bundle, and the chip has to place the
+block with its bump lattice on these x positions. The IR analysis feeds each
+rail at these bumps, along each bump's 16 um pad, and the block's drop
+figures hold only for this placement in y as well.
+
+.. table:: Power of the two workloads in run 7 (run record "Run 7: make signoff from a clean checkout", section "signoff on run 7")
+
+   =====================================================  =============
+   Workload                                               Power
+   =====================================================  =============
+   functional, sustained projection (``test=workload``)   82.0 mW
+   shift, all 16 chains, all macros idle                  about 13.0 mW
+   =====================================================  =============
+
+The specification allows a static drop of 3% of the supply on each rail at
+1.25 times the heavier workload, which is the functional one (section "Power
+grid and IR drop"). In a hierarchy the drops of the levels add, and that
+limit is shared between them. The block's share is its worst rail's drop at
+the functional workload's power times 1.25, since static drop scales with
+current. What remains of the 3% is left to the package, the bumps and the
+levels above.
+
+.. table:: Static IR drop of the block and what is left to the levels above
+
+   =======================================  ===========  ===========  ======================  ===========
+   Grid, run                                VDD          VSS          Block's share (x 1.25)  Left above
+   =======================================  ===========  ===========  ======================  ===========
+   release run                              RUN_PENDING  RUN_PENDING  RUN_PENDING             RUN_PENDING
+   present grid, trial on run 7's database  1.34%        1.44%        1.80%                   1.20%
+   grid of run 7                            2.06%        4.79%        5.98%                   none
+   =======================================  ===========  ===========  ======================  ===========
+
+The trial is in the run record "Flow fixes after run 6, and the trials that
+decided them", section "After run 7: the grid at the north edge and over the
+register files". The grid of run 7 missed the limit on VSS and has changed
+since. The block's sign-off holds each workload's drop to 2.4% at that
+workload's power, which is the whole 3% at 1.25 times. The chip's share
+must come out of it.
+
+Keep-outs and the abstract
+--------------------------
+
+Inside the block, rows stop 3 um beside and 2 um above and below each macro,
+to keep the macros' M4 pins clear. M8 and M9 carry power only over the whole
+block. The abstract is written with ``write_abstract_lef
+-bloat_occupied_layers``. It obstructs each layer that the block uses, over
+the whole block. The block uses M1 to M9, and no chip wire can cross it.
+Feedthroughs must go around it, and the chip connects to it only at its
+signal pins and its M9 supply straps.
+
+What is an estimate
+-------------------
+
+Every macro has a typical timing view only (clock to output 218 ps, setup
+and hold 50 ps), which is read at both SS and FF with a 10% derate. The
+figures that rest on it (paths into and out of the macros, the macros' clock
+offsets and hold repair) are estimates. No port path passes a macro, and the
+port timing of the models does not rest on it. The SRAM power is the
+specification's figures (1.5 mW for each 256x128 or 64x256 macro and 0.8 mW
+for each 1R1W at full access, 0.05 mW idle), added to the macro power that
+the kit's models give, so the power and IR figures are pessimistic
+estimates. The bump positions assume the chip's bump grid as the
+specification gives it, a 50 um pitch over the block. The arrangement of the
+two rails on it is the block's choice and has to be agreed with the chip's
+bump map.
