@@ -42,38 +42,48 @@ foreach inst [$block getInsts] {
 }
 
 # Hold buffers by the endpoints that they delay
-# A chain of hold buffers is followed to the pins at its end: macro inputs,
-# a flop's data pin (functional paths), its scan input (shift paths between
-# neighbours on a chain), its scan enable, a clock gate or an output port.
-# A buffer whose endpoints are of several kinds is counted under each kind
-# joined by a plus sign. CHECK_HOLD_LIST names a file that gets each hold
-# buffer with its kind, so that two stages' databases can be compared.
+# The fan-out of each hold buffer is followed through logic to the pins
+# where it ends: macro inputs, a flop's data pin (functional paths), its
+# scan input (shift paths between neighbours on a chain), its scan enable,
+# a clock gate or an output port. A buffer whose fan-out ends in several
+# kinds is counted under each kind joined by a plus sign. CHECK_HOLD_LIST
+# names a file that gets each hold buffer with its kind, so that two
+# stages' databases can be compared.
 proc endpoint_kinds {net} {
   set kinds {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
+  set visited {}
+  set open_nets [list $net]
+  while {[llength $open_nets] && [dict size $visited] < 5000} {
+    set net [lindex $open_nets end]
+    set open_nets [lrange $open_nets 0 end-1]
+    if {[llength [$net getBTerms]]} {
+      dict set kinds output_port 1
     }
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    set pin [[$iterm getMTerm] getName]
-    if {[regexp {^hold\d+$} [$inst getName]]} {
-      lappend kinds {*}[endpoint_kinds [[$inst findITerm Y] getNet]]
-    } elseif {[$master isBlock]} {
-      lappend kinds macro
-    } elseif {[string match ICG* [$master getName]]} {
-      lappend kinds clock_gate
-    } elseif {[$master isSequential]} {
-      set names {D data SI scan_in SE scan_enable}
-      lappend kinds [expr {[dict exists $names $pin] ? [dict get $names $pin] : "flop_$pin"}]
-    } else {
-      lappend kinds logic
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        dict set kinds macro 1
+      } elseif {[string match ICG* [$master getName]]} {
+        dict set kinds clock_gate 1
+      } elseif {[$master isSequential]} {
+        set names {D data SI scan_in SE scan_enable}
+        set pin [[$iterm getMTerm] getName]
+        dict set kinds [expr {[dict exists $names $pin] ? [dict get $names $pin] : "flop_$pin"}] 1
+      } elseif {![dict exists $visited $inst]} {
+        dict set visited $inst 1
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend open_nets [$output getNet]
+          }
+        }
+      }
     }
   }
-  if {[llength [$net getBTerms]]} {
-    lappend kinds output_port
-  }
-  lsort -unique $kinds
+  lsort [dict keys $kinds]
 }
 array set hold_kinds {}
 set hold_list {}
