@@ -137,7 +137,7 @@ clean-flow:
 # SPEF and stand-alone constraints of both modes. Each corner and mode is
 # read in a session of its own.
 .PHONY: views
-views: $(FLOW)/views/wkv_engine_shift.sdc
+views: $(FLOW)/views/wkv_engine_shift_fast.sdc
 
 $(FLOW)/views/latency_func_slow.txt: $(FLOW)/final.gds $(FLOW)/10_views.md5
 	VIEW_CORNER=slow VIEW_MODE=func $(OPENROAD) flow/views.tcl > $(LOGS)/10_views_func_slow.log 2>&1 || (tail -20 $(LOGS)/10_views_func_slow.log; exit 1)
@@ -148,9 +148,22 @@ $(FLOW)/views/latency_func_fast.txt: $(FLOW)/views/latency_func_slow.txt
 $(FLOW)/views/latency_shift_%.txt: $(FLOW)/views/latency_func_fast.txt
 	VIEW_CORNER=$* VIEW_MODE=shift $(OPENROAD) flow/views.tcl > $(LOGS)/10_views_shift_$*.log 2>&1 || (tail -20 $(LOGS)/10_views_shift_$*.log; exit 1)
 
-$(FLOW)/views/wkv_engine_shift.sdc: $(FLOW)/views/latency_shift_slow.txt $(FLOW)/views/latency_shift_fast.txt
+$(FLOW)/views/wkv_engine_shift_fast.sdc: $(FLOW)/views/latency_shift_slow.txt $(FLOW)/views/latency_shift_fast.txt
 	tclsh flow/view_constraints.tcl
 	cp $(FLOW)/final.gds $(FLOW)/views/wkv_engine.gds
+
+# Hand-off view checks: pins and supplies of the abstract, and the timing
+# model of each corner against the block
+.PHONY: check-abstract check-model
+check-abstract: $(FLOW)/views/wkv_engine_shift_fast.sdc
+	CHECK_LEF=$(FLOW)/views/wkv_engine.lef $(OPENROAD) scripts/abstract_report.tcl
+
+check-model: $(FLOW)/views/wkv_engine_shift_fast.sdc
+	status=0; \
+	for corner in slow fast; do \
+	  CHECK_CORNER=$$corner CHECK_VIEWS=$(FLOW)/views $(OPENROAD) scripts/model_check.tcl || status=1; \
+	done; \
+	exit $$status
 
 # IR feed points at the bumps, written into the sign-off configuration
 .PHONY: bumps

@@ -145,10 +145,11 @@ insert_buffer -net clk -buffer_cell BUFx12f_ASAP7_75t_SL -location [list $x $y] 
   -buffer_name clkbuf_port -net_name clk_port
 
 # Macro clocks back on the tree, each behind its own buffer
-# A macro hangs on the net two buffers above one of the registers that
-# launch into its inputs: the one whose clock arrives nearest their mean.
-# Run 7 took the register nearest the macro, which for some macros sat on
-# a leaf far from the launching registers' arrival. Only registers whose
+# A macro hangs on the net two buffers above one of the registers of its
+# own group that launch into its inputs: the one whose clock arrives
+# nearest the mean of all registers that launch into it. Run 7 took the
+# register nearest the macro, which for some macros sat on a leaf far from
+# the launching registers' arrival. Only registers whose
 # clock comes through buffers alone from the macro's own clock net qualify.
 # A register behind a unit clock gate would hang the macro on a clock that
 # stops while its unit idles.
@@ -175,7 +176,7 @@ proc mean_arrival {iterms} {
 
 # Registers that launch into a macro clock pin's own inputs: every input
 # for clk, the r* inputs for rclk and the w* inputs for wclk
-proc launching_registers {iterm group} {
+proc launching_registers {iterm} {
   set inst [[$iterm getInst] getName]
   set clock [[$iterm getMTerm] getName]
   set inputs {}
@@ -192,7 +193,7 @@ proc launching_registers {iterm group} {
       continue
     }
     set register [$inst findITerm CLK]
-    if {[clock_group $register] == $group} {
+    if {[clock_group $register] >= 0} {
       lappend registers $register
     }
   }
@@ -209,52 +210,6 @@ foreach inst [$block getInsts] {
     dict lappend registers_of [clock_group $iterm] $iterm
   }
 }
-set macro_count 0
-foreach {iterm group source} $macro_clocks {
-  set launchers {}
-  foreach register [launching_registers $iterm $group] {
-    if {[clock_source [$register getNet]] eq $source} {
-      lappend launchers $register
-    }
-  }
-  if {![llength $launchers]} {
-    error "no register on the clock net of [[$iterm getInst] getName] launches into it"
-  }
-  set mean [mean_arrival $launchers]
-  set best ""
-  foreach register $launchers {
-    set off [expr {abs([clock_arrival $register] - $mean)}]
-    if {$best eq "" || $off < $best_off} {
-      set best $register
-      set best_off $off
-    }
-  }
-  set net [$best getNet]
-  foreach level {1 2} {
-    set driver [[$net getFirstOutput] getInst]
-    if {![string match BUF* [[$driver getMaster] getName]]} {
-      break
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  set macro_launchers($iterm) $launchers
-  incr macro_count
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL] clkbuf_macro_$macro_count]
-  set macro_net [odb::dbNet_create $block clknet_macro_$macro_count]
-  $macro_net setSigType CLOCK
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $macro_net
-  $iterm connect $macro_net
-  lassign [$best getAvgXY] found rx ry
-  $buffer setLocation $rx $ry
-  $buffer setPlacementStatus PLACED
-  puts [format "%s/%s on %s: %d launching registers at %.1f ps mean, tap register %s at %.1f ps" \
-    [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName] [llength $launchers] \
-    $mean [[$best getInst] getName] [clock_arrival $best]]
-}
-
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
 # Group balance
 # Each group's latest register clock is brought up to the slowest group's by
@@ -286,12 +241,65 @@ foreach group {0 1 2 3} gate $root_gates {
     $group $latest($group) $need]
 }
 
+# Macro clocks on the tree
+# Hung after the group balance, so that the launching registers' mean
+# counts every group's delay buffers.
+set macro_count 0
+foreach {iterm group source} $macro_clocks {
+  set launchers [launching_registers $iterm]
+  set own {}
+  foreach register $launchers {
+    if {[clock_group $register] == $group && [clock_source [$register getNet]] eq $source} {
+      lappend own $register
+    }
+  }
+  if {![llength $own]} {
+    error "no register on the clock net of [[$iterm getInst] getName] launches into it"
+  }
+  set mean [mean_arrival $launchers]
+  set best ""
+  foreach register $own {
+    set off [expr {abs([clock_arrival $register] - $mean)}]
+    if {$best eq "" || $off < $best_off} {
+      set best $register
+      set best_off $off
+    }
+  }
+  set net [$best getNet]
+  foreach level {1 2} {
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  set macro_launchers($iterm) $launchers
+  incr macro_count
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL] clkbuf_macro_$macro_count]
+  set macro_net [odb::dbNet_create $block clknet_macro_$macro_count]
+  $macro_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $macro_net
+  $iterm connect $macro_net
+  lassign [$best getAvgXY] found rx ry
+  $buffer setLocation $rx $ry
+  $buffer setPlacementStatus PLACED
+  puts [format "%s/%s on %s: %d launching registers (%d of its group) at %.1f ps mean, tap register %s at %.1f ps" \
+    [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName] [llength $launchers] \
+    [llength $own] $mean [[$best getInst] getName] [clock_arrival $best]]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
 # Skew window
 # The builder balances gated branches and far leaves only coarsely, so some
 # sinks arrive more than 80 ps before the latest. Each net's early sinks get
 # a delay buffer of their own, in up to four rounds, until every register
 # and macro clock pin lies within 70 ps of the latest. The 10 ps left are
-# for the change from estimated to routed wires.
+# for the change from estimated to routed wires. The window is applied
+# again after the stage's repair and legalization, which moved the latest
+# sink 13.5 ps later in the first trial of this tree (skew 84.8 ps).
 set window 70.0
 set sinks {}
 foreach inst [$block getInsts] {
@@ -310,51 +318,52 @@ foreach inst [$block getInsts] {
   }
 }
 set skew_count 0
-for {set round 1} {$round <= 4} {incr round} {
-  set arrivals {}
-  foreach iterm $sinks {
-    dict set arrivals $iterm [clock_arrival $iterm]
-  }
-  set last_arrival [tcl::mathfunc::max {*}[dict values $arrivals]]
-  set early_by_net {}
-  dict for {iterm arrival} $arrivals {
-    if {$arrival >= $last_arrival - $window} {
-      continue
+proc skew_window {} {
+  global sinks window skew_count macro_launchers
+  set added 0
+  for {set round 1} {$round <= 4} {incr round} {
+    set arrivals {}
+    foreach iterm $sinks {
+      dict set arrivals $iterm [clock_arrival $iterm]
     }
-    # A macro pin gets a delay cell only while the cell's 25 ps still leave
-    # it ahead of the mean clock of the registers that launch into it, so
-    # that no delay cell clocks a macro after them. The skew
-    # limit comes first: a macro may so end less than the plan's 20 ps
-    # ahead. The cell goes in front of the macro's own clock buffer, not in
-    # front of the pin: a BUFx2 driving the pin's 25 fF took 86 ps at SS in
-    # run 7's tree stage and left the high banks 42 ps after their registers.
-    if {[info exists macro_launchers($iterm)]} {
-      set mean [mean_arrival $macro_launchers($iterm)]
-      if {$arrival > $mean - 25.0} {
-        puts [format "Skew round %d: %s/%s kept at %.1f ps, its launching registers at %.1f ps" $round \
-          [[$iterm getInst] getName] [[$iterm getMTerm] getName] $arrival $mean]
+    set last_arrival [tcl::mathfunc::max {*}[dict values $arrivals]]
+    set early_by_net {}
+    dict for {iterm arrival} $arrivals {
+      if {$arrival >= $last_arrival - $window} {
         continue
       }
-      set iterm [[[$iterm getNet] getFirstOutput] getInst]
-      set iterm [$iterm findITerm A]
+      # The skew limit comes first, so an early macro pin gets its delay
+      # cell even where that clocks it after the registers that launch
+      # into it. The cell goes in front of the macro's own clock buffer,
+      # not in front of the pin: a BUFx2 driving the pin's 25 fF took 86 ps
+      # at SS in run 7's tree stage.
+      if {[info exists macro_launchers($iterm)]} {
+        puts [format "Skew round %d: %s/%s at %.1f ps, its launching registers at %.1f ps" $round \
+          [[$iterm getInst] getName] [[$iterm getMTerm] getName] $arrival \
+          [mean_arrival $macro_launchers($iterm)]]
+        set iterm [[[[$iterm getNet] getFirstOutput] getInst] findITerm A]
+      }
+      dict lappend early_by_net [$iterm getNet] $iterm
     }
-    dict lappend early_by_net [$iterm getNet] $iterm
-  }
-  puts [format "Skew round %d: latest %.1f ps, %d nets with sinks before %.1f ps" \
-    $round $last_arrival [dict size $early_by_net] [expr {$last_arrival - $window}]]
-  if {![dict size $early_by_net]} {
-    break
-  }
-  dict for {net iterms} $early_by_net {
-    set cell BUFx2_ASAP7_75t_L
-    if {[llength $iterms] > 8} {
-      set cell BUFx4_ASAP7_75t_L
+    puts [format "Skew round %d: latest %.1f ps, %d nets with sinks before %.1f ps" \
+      $round $last_arrival [dict size $early_by_net] [expr {$last_arrival - $window}]]
+    if {![dict size $early_by_net]} {
+      break
     }
-    incr skew_count
-    buffer_loads $iterms $cell clkskew_$skew_count clknet_skew_$skew_count
+    dict for {net iterms} $early_by_net {
+      set cell BUFx2_ASAP7_75t_L
+      if {[llength $iterms] > 8} {
+        set cell BUFx4_ASAP7_75t_L
+      }
+      incr skew_count
+      incr added
+      buffer_loads $iterms $cell clkskew_$skew_count clknet_skew_$skew_count
+    }
+    estimate_parasitics -placement
   }
-  estimate_parasitics -placement
+  return $added
 }
+skew_window
 puts "Skew window: $skew_count delay buffers"
 
 # Rotation counter clock
@@ -380,9 +389,21 @@ report_clock_skew -hold -scenes fast -digits 1
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin 10
 detailed_placement
-check_placement -verbose
 global_connect
 estimate_parasitics -placement
+
+# Skew window again, after repair and legalization
+if {[skew_window]} {
+  detailed_placement
+  global_connect
+  estimate_parasitics -placement
+  repair_timing -hold -hold_margin 10
+  detailed_placement
+  global_connect
+  estimate_parasitics -placement
+}
+puts "Skew window after repair: $skew_count delay buffers in all"
+check_placement -verbose
 
 report_worst_slack -max
 report_tns -max

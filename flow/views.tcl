@@ -21,17 +21,21 @@ read_db $build/final.odb
 set_layers
 
 # Mode constraints on the extracted routes
+# The parasitics come first, because the constraints pick each clock's
+# reference register (the one nearest the mean arrival) when they are read.
+read_spef $build/8_eco.spef
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
-read_spef $build/8_eco.spef
 set_propagated_clock [all_clocks]
 
-# Mean register clock arrival of each clock, which the mode's port budgets
-# count from, for flow/view_constraints.tcl
+# Clock arrival at each clock's reference register, late and early, which
+# the mode's port budgets count from, for flow/view_constraints.tcl
 set latency_file [open $views/latency_${mode}_$corner.txt w]
-foreach clock [all_clocks] {
-  set name [get_name $clock]
-  puts $latency_file [format "%s %.2f" $name [mean_clock_arrival $name]]
+foreach {key pin} [array get ::clock_arrival::chosen] {
+  regexp {^([^,]+),(.*)$} $key -> clock label
+  set edge [sta::time_sta_ui [[sta::find_clock $clock] time rise]]
+  puts $latency_file [format "%s %s %.2f %.2f" $clock $label \
+    [expr {[get_property $pin arrival_max_rise] - $edge}] [expr {[get_property $pin arrival_min_rise] - $edge}]]
 }
 close $latency_file
 
