@@ -181,6 +181,8 @@ SHIFT_POWER := -D power_mode=shift -D power_workload="test=scan +period_ns=2.5 +
 signoff: $(FLOW)/final.gds
 	status=0; \
 	$(MAKE) views || status=1; \
+	$(MAKE) check-abstract || status=1; \
+	$(MAKE) check-model || status=1; \
 	CHECK_SPEF=$(FLOW)/8_eco.spef $(MAKE) check-clock CHECK_STAGE=final || status=1; \
 	$(MAKE) bumps || status=1; \
 	bash scripts/xcheck.sh || status=1; \

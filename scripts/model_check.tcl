@@ -210,7 +210,7 @@ if {$estimates} {
 }
 
 foreach miss $misses {
-  fail $miss
+  fail $miss timing_model
 }
 if {$failures} {
   puts "model_check: $corner FAILED ($failures)"
