@@ -17,7 +17,7 @@ View                                                Content
 ``wkv_engine_slow.lib``, ``wkv_engine_fast.lib``    timing models at SS (0.63 V, 100 C) and FF,
                                                     functional mode
 ``wkv_engine.v``, ``wkv_engine.spef``               final netlist and its extracted parasitics
-``wkv_engine_func.sdc``, ``wkv_engine_shift.sdc``   stand-alone constraints of each mode,
+``wkv_engine_<mode>_<corner>.sdc``                   stand-alone constraints of each mode,
                                                     written by ``flow/view_constraints.tcl``
 ==================================================  ============================================
 
@@ -127,10 +127,12 @@ on the longest path), which the chip's driver replaces.
    both          ``reg_clk``             not measured                not measured                not measured
    ============  ======================  ==========================  ==========================  ========================
 
-The port budgets below count from each clock's mean register arrival (M),
-which each hand-off SDC states in a comment above that clock's budgets.
+The port budgets below count from the clock at one reference register
+of each clock, the register nearest the clock's mean arrival (M). Each
+hand-off SDC names that register and its late and early arrival in a
+comment above the clock's budgets.
 
-.. table:: Mean register clock arrival M in the release run
+.. table:: Clock arrival M at the reference registers in the release run
 
    =====  ============================================  ===========  ===========
    Mode   Clock                                         SS (ps)      FF (ps)
@@ -168,14 +170,16 @@ carry nothing there. The streams are idle in shift but keep their budgets
 against the group clock of the registers behind them.
 
 The mode SDCs (``constraints/func.sdc`` and ``constraints/shift.sdc``) time a
-port against a reference pin at the block's mean register clock arrival M,
-not against the edge at the ``clk`` pin. An input delay of 445 ps thus means
-that the data reach the pin 445 ps after the block's registers see the edge.
-The hand-off SDCs carry the same budgets as plain numbers against the pin.
-An input delay grows by M and an output delay shrinks by it, with M at SS
-for ``-max`` and at FF for ``-min``. The activation's inputs become
-``-max 445 + M(SS)`` and ``-min M(FF)``, and its output ``-max 445 - M(SS)``
-and ``-min -M(FF)``.
+port against the clock at the reference register, not against the edge at
+the ``clk`` pin. An input delay of 445 ps thus means that the data reach the
+pin 445 ps after the block's registers see the edge. The hand-off SDCs,
+one for each mode and corner, carry the same budgets as plain numbers
+against the pin. An input delay grows by the reference register's late
+arrival for ``-max`` and by its early arrival for ``-min``, and an output
+delay shrinks by the early arrival for ``-max`` and by the late one for
+``-min``, so that the OCV spread of the block's tree stays on the
+pessimistic side. At SS the activation's inputs become ``-max 445 + M``
+and ``-min M`` with the late and early M of that corner.
 
 For the chip this means that both ends of a port are taken to be clocked by
 the same edge at the same time. Take L as the latency at which the chip's
