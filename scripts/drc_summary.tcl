@@ -3,8 +3,8 @@
 # database that it was routed on (CHECK_DB), and counts the markers by rule
 # and layer and by part of the floorplan: at a macro's pin edge (within
 # 3 um of the edge that holds its pins), in the ingress strip along the
-# south edge, in the centre band between the bank tops and the north
-# macros, or elsewhere.
+# south edge, beside the banks, in the centre band between the bank tops
+# and the north macros, or between the north macros.
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -63,8 +63,12 @@ foreach line [split [read $report] "\n"] {
   if {$place eq "elsewhere"} {
     if {$y < $ingress_top} {
       set place "ingress strip"
-    } elseif {$y > $bank_top && $y < $north_bottom} {
+    } elseif {$y < $bank_top} {
+      set place "bank band (channels and gaps)"
+    } elseif {$y < $north_bottom} {
       set place "centre band"
+    } else {
+      set place "north band (between the north macros)"
     }
   }
   incr by_place($place)
