@@ -62,11 +62,15 @@ review. Tests are runs of ``wkv_engine_tb`` selected by ``+test=``.
        late. That is about 675 um2, over 10% of the cell area before any
        shift fix.
      - high
-     - Macro clock pins arrive 20 to 40 ps before their launching
-       registers, and hold buffers are budgeted at 6% of cell area in the
-       core size.
-     - the project's hold-buffer script after clock-tree synthesis and after
-       routing
+     - Macro clock pins were planned 20 to 40 ps before their launching
+       registers. The skew limit, which counts the macro pins, leaves room
+       for that at only 2 of 16 pins in run 9, so the macros are hung at
+       their launching registers' mean, and the core is sized for the
+       measured growth, hold buffers included.
+     - the project's hold-buffer script after the tree and after routing,
+       by endpoint kind (run 9: 7,410 buffers, 5.39% of the cell area,
+       about 4,500 of them at macro inputs), and the clock report's macro
+       offsets
    * - R6
      - A root gate and a unit gate in series add about 136 ps to a 300 ps
        gate-free tree, giving about 436 ps against the 350 ps insertion

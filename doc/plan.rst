@@ -366,11 +366,24 @@ more than 70 ps before the latest register get a delay cell of their own.
 The tree as built is described in the run record "Clock tree insertion and
 skew".
 
-The macro clock pins are placed to arrive 20 to 40 ps before the registers
-that launch into them, inside the skew window. The macros need 50 ps of
-hold (55 ps derated), and this keeps hold repair at their 2,314 input pins
-near one buffer each. Each macro clock pin has its own buffer, hung on the
-tree two levels above the nearest register of its group.
+The plan placed the macro clock pins 20 to 40 ps before the registers
+that launch into them, inside the skew window, so that hold repair at the
+2,314 macro input pins (50 ps of hold, 55 ps derated) stays near one
+buffer each. Each macro clock pin has its own buffer, hung on the tree two
+levels above a register of its group whose clock arrives near the mean of
+the registers that launch into the macro, after the groups are balanced.
+The skew limit comes first, because it counts the macro clock pins too.
+The launching registers of most macros arrive 40 to 50 ps before the
+latest sink, so a macro 20 to 40 ps ahead of them would lie 60 to 90 ps
+before the latest sink, and the skew window delays it. Measured on run
+9's routed database (func, SS), two of the 16 pins lie in the range (the
+parameter memories' write clocks, 39.6 and 35.3 ps ahead). The weight
+banks and state memories lie within 9 ps of their registers, the input
+memories 17 ps after to 15 ps ahead, and the parameter memories' read
+clocks 32 and 38 ps after their 15 registers. Hold at every macro input
+is met, and the hold buffers at the macro inputs are about 4,500 of 7,410,
+at 5.39% of the cell area in all (run record "Run 9: make signoff on the
+new outline").
 
 There are three SDC files. The sign-off modes ``func`` and ``shift`` hold
 ``scan_en`` at 0 or 1 at its data loads (the scan flops' scan enables and
