@@ -95,6 +95,14 @@ scheme = "qualified"
 from = ["u_reg_port.port_write*", "u_reg_port.port_addr*", "u_reg_port.port_wdata*", "u_reg_port.read_hold*"]
 reason = "the command is taken on the synchronized request and the read data on the synchronized acknowledge; the requester holds the command and the core holds read_hold until the handshake closes"
 
+# scan_en reaches the rotation counter and the root gates' enables on clk.
+# The specification lets it change only while the engine is idle and the
+# test clock is stopped low, so no clock edge meets a change.
+[[crossing]]
+scheme = "static"
+from = ["scan_en"]
+reason = "scan_en changes only while the engine is idle and the test clock is stopped low (interface specification, section Scan)"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
