@@ -17,8 +17,8 @@ View                                                Content
 ``wkv_engine_slow.lib``, ``wkv_engine_fast.lib``    timing models at SS (0.63 V, 100 C) and FF,
                                                     functional mode
 ``wkv_engine.v``, ``wkv_engine.spef``               final netlist and its extracted parasitics
-``wkv_engine_<mode>_<corner>.sdc``                   stand-alone constraints of each mode,
-                                                    written by ``flow/view_constraints.tcl``
+``wkv_engine_<mode>_<corner>.sdc``                  stand-alone constraints of each mode and
+                                                    corner, from ``flow/view_constraints.tcl``
 ==================================================  ============================================
 
 Outline and macros
@@ -111,20 +111,18 @@ and 7.5 ns).
 
 The chip lands its clock at matched latency, and for that the block's
 insertion has to be known at the pin. The specification caps it at 350 ps
-with 80 ps of skew in both modes. Run 7's figures include the delay of the
-SDC's BUFx2 driver at the pin (56.7 ps from the pin to the root gate at SS
-on the longest path), which the chip's driver replaces.
+with 80 ps of skew in both modes. The figures include the delay of the
+SDC's BUFx2 driver at the pin, which the chip's driver replaces.
 
-.. table:: Clock insertion from the clk pin in run 7 (run record "Run 7: make signoff from a clean checkout", section "Project checks on the final database")
+.. table:: Clock insertion from the clk pin in run 9 (run record "Run 9: timing and IR as the top level reads them", section "Clocks")
 
    ============  ======================  ==========================  ==========================  ========================
    Mode, corner  Clock                   Max (ps)                    Min (ps)                    Skew (ps)
    ============  ======================  ==========================  ==========================  ========================
-   func, SS      ``clk``                 314.7                       237.8                       76.9
-   func, FF      ``clk``                 185.7                       131.5                       54.1
-   shift, SS     ``scan_clk0`` to ``3``  314.7, 299.5, 300.4, 309.6  242.9, 239.0, 237.8, 269.1  71.8, 60.5, 62.6, 40.5
-   shift, FF     ``scan_clk0`` to ``3``  185.7, 176.6, 179.6, 172.3  133.6, 131.5, 136.9, 145.2  52.1, 45.0, 42.7, 27.2
-   both          ``reg_clk``             not measured                not measured                not measured
+   func, SS      ``clk``                 292.5                       225.6                       66.9
+   func, FF      ``clk``                 170.9                       126.6                       44.3
+   shift, SS     ``scan_clk0`` to ``3``  279.7, 280.3, 270.9, 292.5  225.6, 230.0, 229.7, 240.6  54.1, 50.3, 41.2, 51.9
+   shift, FF     ``scan_clk0`` to ``3``  170.9, 170.7, 158.7, 170.2  126.6, 132.2, 130.2, 131.8  44.3, 38.5, 28.5, 38.4
    ============  ======================  ==========================  ==========================  ========================
 
 The port budgets below count from the clock at one reference register
@@ -132,14 +130,24 @@ of each clock, the register nearest the clock's mean arrival (M). Each
 hand-off SDC names that register and its late and early arrival in a
 comment above the clock's budgets.
 
-.. table:: Clock arrival M at the reference registers in the release run
+.. table:: Clock arrival M at the reference registers in run 9, late / early (hand-off SDCs)
 
-   =====  ============================================  ===========  ===========
-   Mode   Clock                                         SS (ps)      FF (ps)
-   =====  ============================================  ===========  ===========
-   func   ``clk``, ``reg_clk``                          RUN_PENDING  RUN_PENDING
-   shift  ``clk``, ``scan_clk0`` to ``3``, ``reg_clk``  RUN_PENDING  RUN_PENDING
-   =====  ============================================  ===========  ===========
+   =====  =============  ===================================================  =================  =================
+   Mode   Clock          Reference register                                   SS (ps)            FF (ps)
+   =====  =============  ===================================================  =================  =================
+   func   ``clk``        ``u_backend.u_recurrence.bonus_raw[8]`` (SS),        254.7 / 215.5      166.1 / 143.4
+                         ``u_weight_buffer.read_hi[182]`` (FF)
+   func   ``reg_clk``    ``u_reg_port.reg_rdata[7]``                          70.6 / 59.0        41.6 / 35.4
+   shift  ``scan_clk0``  ``u_token_shift.read_select[1]`` (SS)                246.4 / 211.3      165.7 / 142.5
+   shift  ``scan_clk1``  ``u_projection.broadcast_lo[13]`` (SS)               257.4 / 218.4      170.3 / 146.6
+   shift  ``scan_clk2``  ``u_weight_buffer.read_hi[236]`` (SS)                250.9 / 214.4      165.6 / 143.1
+   shift  ``scan_clk3``  ``u_backend.u_recurrence.hold_pp[5][2]`` (SS)        260.7 / 220.8      164.3 / 140.5
+   shift  ``clk``        ``u_clock.rotation_count[0]``                        258.4 / 222.4      132.2 / 114.9
+   =====  =============  ===================================================  =================  =================
+
+The reference register is chosen at each corner, so it can differ between
+SS and FF. In shift, ``clk`` reaches only the rotation counter, which
+drives ``scan_group``.
 
 Port budgets
 ------------
@@ -239,20 +247,20 @@ scan flip-flop's only output is QN, and a chain of odd length inverts its
 data end to end. The synchronizers, the rotation counter and the
 ``reg_clk`` flip-flops are not scanned.
 
-.. table:: Scan groups, with the flip-flop counts of run 7 (run record "Run 7: make signoff from a clean checkout", section "Stages")
+.. table:: Scan groups in run 9 (run record "Run 9: make signoff on the new outline", section "Stages")
 
-   =====  ========  =============  ===================  ==========================
-   Group  Chains    Clock          Flip-flops in run 7  Chain lengths, release run
-   =====  ========  =============  ===================  ==========================
-   0      0 to 3    ``scan_clk0``  2,099                RUN_PENDING
-   1      4 to 7    ``scan_clk1``  2,082                RUN_PENDING
-   2      8 to 11   ``scan_clk2``  2,537                RUN_PENDING
-   3      12 to 15  ``scan_clk3``  2,447                RUN_PENDING
-   =====  ========  =============  ===================  ==========================
+   =====  ========  =============  ==========  ==================
+   Group  Chains    Clock          Flip-flops  Chain lengths
+   =====  ========  =============  ==========  ==================
+   0      0 to 3    ``scan_clk0``  2,099       524, 525, 525, 525
+   1      4 to 7    ``scan_clk1``  2,082       520, 521, 520, 521
+   2      8 to 11   ``scan_clk2``  2,537       634, 634, 634, 635
+   3      12 to 15  ``scan_clk3``  2,447       611, 612, 612, 612
+   =====  ========  =============  ==========  ==================
 
 ``scan_in[n]`` and ``scan_out[n]`` have 1.0 ns in and out against the clock
 of their group, taken at its mean arrival, and ``scan_group`` has 1.0 ns out
-against ``clk``. The chip launches ``scan_in[n]`` from the test-clock edge
+against ``clk``, each against its clock at the reference register above. The chip launches ``scan_in[n]`` from the test-clock edge
 that pulses group n / 4, and the block captures it on that group's next
 edge, 10 ns later. ``scan_out[n]`` changes after the group's edge and is
 captured by the chip on the group's next edge.
@@ -294,13 +302,13 @@ block with its bump lattice on these x positions. The IR analysis feeds each
 rail at these bumps, along each bump's 16 um pad, and the block's drop
 figures hold only for this placement in y as well.
 
-.. table:: Power of the two workloads in run 7 (run record "Run 7: make signoff from a clean checkout", section "signoff on run 7")
+.. table:: Power of the two workloads in run 9 (run record "Run 9: timing and IR as the top level reads them", section "Static IR drop")
 
    =====================================================  =============
    Workload                                               Power
    =====================================================  =============
-   functional, sustained projection (``test=workload``)   82.0 mW
-   shift, all 16 chains, all macros idle                  about 13.0 mW
+   functional, sustained projection (``test=workload``)   82.3 mW
+   shift, all 16 chains, all macros idle                  13.1 mW
    =====================================================  =============
 
 The specification allows a static drop of 3% of the supply on each rail at
@@ -316,7 +324,7 @@ levels above.
    =======================================  ===========  ===========  ======================  ===========
    Grid, run                                VDD          VSS          Block's share (x 1.25)  Left above
    =======================================  ===========  ===========  ======================  ===========
-   release run                              RUN_PENDING  RUN_PENDING  RUN_PENDING             RUN_PENDING
+   run 9                                    1.39%        1.70%        2.13%                   0.87%
    present grid, trial on run 7's database  1.34%        1.44%        1.80%                   1.20%
    grid of run 7                            2.06%        4.79%        5.98%                   none
    =======================================  ===========  ===========  ======================  ===========

@@ -163,6 +163,33 @@ changing. The records below give the causes and fixes.
      - 0 (routing)
      - 0
      - 9,939 cells, 54.8% utilization
+   * - 9
+     - commit af46d1d, new outline
+     - detailed placement
+     - -16.7
+     - -16.7
+     - not timed
+     - not recorded
+     - not routed
+     - 25,045 (51%)
+   * - 9 tree
+     - run 9
+     - clock tree
+     - +0.55
+     - 0
+     - +10.0
+     - 0 (global route, M2 34.3%)
+     - not routed
+     - 25,559 (52%)
+   * - 9 route
+     - run 9
+     - detailed route, before the ECO round
+     - +32.6 (registers, signoff)
+     - 0
+     - -4.5 (SS, one scan input path, signoff)
+     - 0 (routing)
+     - 0 (router)
+     - 10,023 cells, 52.1% utilization
 
 Overflow is the global placer's final density overflow (0.0995 in run 5,
 where global placement ended at +21 ps), or the global router's where the
@@ -192,3 +219,10 @@ Records:
   synthesis of state machines)
 - run7_release.rst: ``make signoff`` from a clean checkout of commit
   626797d, its stages, times and checks
+- check_faults.rst: the project's own checks on deliberately broken inputs
+- closure_trials.rst: register names, the new outline at placement and
+  global route, the tree stage's skew and macro clocks, hold buffers by
+  endpoint
+- run9_release.rst: ``make signoff`` on the new outline (commit af46d1d),
+  its stages, routing violations by rule and place, clocks, hold buffers
+  and sign-off
