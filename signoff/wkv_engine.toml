@@ -95,6 +95,15 @@ scheme = "qualified"
 from = ["u_reg_port.port_write*", "u_reg_port.port_addr*", "u_reg_port.port_wdata*", "u_reg_port.read_hold*"]
 reason = "the command is taken on the synchronized request and the read data on the synchronized acknowledge; the requester holds the command and the core holds read_hold until the handshake closes"
 
+# Registers that synthesis removes because they hold a constant: the
+# inverse scale's leading one, and the low bits of four carry-save sums in
+# the recurrence, whose partial products there are always 0. With no
+# partner in the netlist they would start free in the rtl check, so what
+# they feed rests on its random runs.
+[[retimed]]
+registers = ["u_token_shift.inverse_mantissa[7]", "u_backend.u_recurrence.term_sum_3[0]", "u_backend.u_recurrence.term_sum_3[1]", "u_backend.u_recurrence.term_sum_3[2]", "u_backend.u_recurrence.gate_sum_6[3]", "u_backend.u_recurrence.gate_sum_6[4]", "u_backend.u_recurrence.e2v_sum_1[0]", "u_backend.u_recurrence.e2v_sum_1[1]", "u_backend.u_recurrence.e2v_sum_1[2]", "u_backend.u_recurrence.e2v_sum_1[3]", "u_backend.u_recurrence.e2v_sum_1[4]", "u_backend.u_recurrence.f2v_sum_1[0]", "u_backend.u_recurrence.f2v_sum_1[1]", "u_backend.u_recurrence.f2v_sum_1[2]", "u_backend.u_recurrence.f2v_sum_1[3]", "u_backend.u_recurrence.f2v_sum_1[4]"]
+reason = "synthesis removes these registers as constants (no partner in the netlist); they are not retimed"
+
 # scan_en reaches the rotation counter and the root gates' enables on clk.
 # The specification lets it change only while the engine is idle and the
 # test clock is stopped low, so no clock edge meets a change.
