@@ -96,8 +96,8 @@ from = ["u_reg_port.port_write*", "u_reg_port.port_addr*", "u_reg_port.port_wdat
 reason = "the command is taken on the synchronized request and the read data on the synchronized acknowledge; the requester holds the command and the core holds read_hold until the handshake closes"
 
 # Registers that synthesis removes because they hold a constant: the
-# inverse scale's leading one, and the low bits of four carry-save sums in
-# the recurrence, whose partial products there are always 0. With no
+# inverse scale's leading one, and low bits of four carry-save sums in the
+# recurrence, which synthesis finds constant. With no
 # partner in the netlist they would start free in the rtl check, so what
 # they feed rests on its random runs.
 [[retimed]]
