@@ -9,98 +9,109 @@ the WKV recurrence with all 24 layers' state in its own memories, and sends
 the receptance-gated results out in BF16. It is one flat block in ASAP7 at
 900 MHz with 13 SRAM macros and staggered-shift scan.
 
-![Routed wkv_engine](runs/final.png)
+![Routed wkv_engine, run 9](runs/final.png)
 
-The design is **not signed off**. Run 7 is `make signoff` from a clean
-checkout of commit 626797d: it rebuilt every result from synthesis to GDS,
-wrote the hand-off views and ran the project's own checks, which all pass
-but the scaled IR drop (a listed miss), and its `signoff` run ended
-SIGNOFF FAIL with 21 checks passed. Timing now meets in
-both modes at every corner (register setup +28.0 ps at SS, hold +7.1 ps at
-FF, the `scan_en` bound by 335.8 ps), DRC, LVS, equiv, gatesim and power
-pass. Open are 28 to 30 scan enables over the slew limit (`electrical`)
-and static IR drop on VSS (4.79% against 2.4% at the functional
-workload); `rtl` failed on register names that synthesis gave two
-flattened arrays, and passes on run 7's database since the configuration
-lists them (`runs/flow_fixes.rst`). After run 7 the flow
-changed again, from trials on run 7's databases (`runs/flow_fixes.rst`):
-a power grid that brings that drop to 1.44%, a finer `scan_en` tree, an
-ECO stage that only repairs real misses, and the macros' skew delay cells.
-Those changes have not been through a full run.
+The design is **not signed off**, and release 1.0 has not been made.
+Run 9 is `make signoff` from a clean checkout of commit af46d1d on the new
+outline (274.4 x 183.6 um die, 52.1% utilization routed). It built the
+block through detailed routing to 0 violations, an ECO round that mended
+the last slew and hold misses, GDS and the hand-off views, and its own
+checks all pass. `signoff` on its final database (commit d368fde, which
+lists `scan_en` as a static crossing and brings the pending list up to
+date) passed every check it finished but `rtl`, which failed on 16
+registers that synthesis removes as constants. They are listed since, and
+`rtl` then passes alone, but no full `signoff` run has passed yet.
 
 ## Targets and results
 
-Figures from run 7 (commit 626797d, `runs/run7_release.rst`) and its
-`signoff` run (the bench rows from its bench check, which runs the bench
-on the frozen RTL); the IR trial from `runs/flow_fixes.rst`.
+Figures from run 9 (commit af46d1d, `runs/run9_release.rst`); the bench
+rows from run 7's `signoff` run, since the RTL is unchanged.
 
-| Target | Specification | Measured | Run | Status |
+| Target | Specification | Measured | Where | Status |
 |---|---|---|---|---|
-| token-layer, weight stream never stalling | at most 14,400 cycles | 14,370 | signoff run 7 (bench, `test=workload`) | met |
-| tail, last weight beat to last output beat | at most 40 cycles | 29 | signoff run 7 (bench, `test=workload`) | met |
-| core clock at SS, 0.63 V, 100 C | 1,111 ps | +28.0 ps on every register path; the 1 ns bound of `scan_en` met by 335.8 ps | signoff run 7 (slack) | met |
-| hold at FF, both modes | no violation | +7.1 ps in func and in shift | signoff run 7 (slack) | met |
-| slew | at most 320 ps | 28 scan enables over at SS (347.3 ps), 30 at FF (367.9 ps) | signoff run 7 (electrical) | missed (flow fixed after run 7) |
-| clock insertion, both modes | at most 350 ps | 314.7 ps in func and in shift at SS, 185.7 ps at FF | `scripts/clock_report.tcl`, run 7 final | met |
-| clock skew, both modes | at most 80 ps | 76.9 ps in func, 40.5 to 71.8 ps on the shift clocks at SS | `scripts/clock_report.tcl`, run 7 final | met |
-| macro clock ahead of its registers (plan) | 20 to 40 ps | 8 of 16 pins in the range; high weight banks 42 and 43 ps after, input memory 0 9 ps after, five more under 20 ps ahead | `scripts/clock_report.tcl`, run 7 final | partly met (tree-stage fix after run 7) |
-| SLVT share | at most 35% of cells | 1.1% (789 of 73,186) | `scripts/check_floorplan.tcl`, run 7 final | met |
-| hold buffers | under 10% of cell area | 4.85% (6,608 buffers) | `scripts/hold_buffers.tcl`, run 7 final | met |
-| aspect ratio | 1.5:1 | 1.500 (264.9 x 176.6 um core, 267.0 x 178.7 um die) | `scripts/check_floorplan.tcl`, run 7 final | met |
-| utilization | 52% | 54.8% routed | `scripts/check_floorplan.tcl`, run 7 final | see note |
-| pin sides, macro orientation | as specified | as specified | `scripts/check_floorplan.tcl`, run 7 final | met |
-| scan | 16 chains in four groups | 16 chains, four per group, all shift correctly on the final netlist | `scripts/scan_shift.sh`, run 7 final | met |
-| scan group balance (plan) | largest at most 1.3 times smallest | 1.22 (2,099, 2,082, 2,537, 2,447 flops) | flow `5_scan`, run 7 | met |
-| signal layers | M1 to M7 | M2 to M7, nothing above | signoff run 7 (routing) | met |
-| DRC, LVS | no class of error beyond a stock block's | 0 violations (56,880 markers in 17 rules that stock blocks break), LVS by connectivity | signoff run 7 | met |
-| static IR drop, both modes | at most 3% at 1.25 times the heavier workload | run 7: VSS 4.79% at the functional workload's 82.0 mW (5.98% scaled), 0.69% in shift (5.40% scaled); grid of commit 95dd38c on run 7's database: VDD 1.34%, VSS 1.44% (1.80% scaled) | signoff run 7, `scripts/ir_scaled.tcl`; trial in `runs/flow_fixes.rst` | missed in run 7, met in the trial |
-| size | about 51,000 placed cells | 73,186 placed cells, 62,918 synthesized (signoff's counts) | signoff run 7 (size) | 44% over the placed estimate |
+| token-layer, weight stream never stalling | at most 14,400 cycles | 14,370 | signoff bench (`test=workload`), run 7 | met |
+| tail, last weight beat to last output beat | at most 40 cycles | 29 | signoff bench (`test=workload`), run 7 | met |
+| core clock at SS, 0.63 V, 100 C | 1,111 ps | +32.6 ps on every register path, the 1 ns bound of `scan_en` met by 240 ps | signoff slack, run 9 final | met |
+| hold at FF (and SS), both modes | no violation | +6.7 ps at FF in func and shift, +17.9 ps at SS | signoff slack, run 9 final | met |
+| slew, capacitance | at most 320 ps | 304.6 ps worst at SS (a scan enable), 0 pins over | signoff electrical, run 9 final | met |
+| clock insertion, both modes | at most 350 ps | 292.5 ps at SS, 170.9 ps at FF, in func and in shift | `scripts/clock_report.tcl`, run 9 final | met |
+| clock skew, both modes | at most 80 ps | 66.9 ps in func, 41.2 to 54.1 ps on the shift clocks at SS | `scripts/clock_report.tcl`, run 9 final | met |
+| macro clock ahead of its registers (plan) | 20 to 40 ps | 2 of 16 pins; the skew limit, which counts macro pins, keeps the rest within -38 to +20 ps | `scripts/clock_report.tcl`, run 9 final | not met, see `doc/plan.rst` |
+| SLVT share | at most 35% of cells | 1.2% (901 of 74,008) | `scripts/check_floorplan.tcl`, run 9 final | met |
+| hold buffers | under 10% of cell area | 5.39% (7,412 buffers) | `scripts/hold_buffers.tcl`, run 9 final | met |
+| outline | 1.5:1 at 52% utilization; die 49,600 to 51,000 um2, aspect 1.48 to 1.52 | die 274.37 x 183.60 um (50,375 um2, 1.494), core 272.2 x 181.4 um (1.500), 52.1% routed | `scripts/check_floorplan.tcl` and signoff goals, run 9 final | met |
+| pin sides, macro orientation | as specified | as specified | `scripts/check_floorplan.tcl`, `scripts/abstract_report.tcl`, run 9 | met |
+| scan | 16 chains in four groups | 16 chains (520 to 635 flops), all shift on the final netlist | `scripts/scan_shift.sh`, run 9 final | met |
+| signal layers | M1 to M7 | M2 to M7 | routing, run 9 | see verdict |
+| static IR drop, both modes | at most 3% at 1.25 times the heavier workload | func 82.3 mW: VDD 1.39%, VSS 1.70%; shift 13.1 mW: 0.18%, 0.21%; scaled 2.13% | signoff ir before the ECO round, run 9 | met |
+| DRC, LVS | no class of error beyond a stock block's | router 0 violations; LVS passed on the final GDS | signoff lvs, run 9 final; drc see verdict | see verdict |
+| size | about 51,000 placed cells | 74,008 placed cells, 62,495 in signoff's count of the netlist | run 9 final | 45% over the placed estimate |
 
-The core was sized at 52% utilization with a 6% allowance for scan, the
-clock tree and repair. Scan alone took about 7%, so the routed design sits
-at 54.8%.
+## Hand-off views
 
-## RTL freeze
+`make views` writes them from the final database into `build/flow/views`,
+one OpenROAD session for each corner and mode. Nothing of it is committed.
 
-The RTL is frozen at commit 29c5054. Later RTL changes need a reason from
-a report, a review or a failing test. Run 7 builds that RTL with
-`synth -nofsm` (a synthesis setting, not an RTL change) into a
-267.0 x 178.7 um die with a 264.9 x 176.6 um core, 54.8% utilization
-routed, 62,931 synthesized cells (62,918 by signoff's count) and 73,186
-placed cells without fill.
+| View | File | Built from |
+|---|---|---|
+| layout | `wkv_engine.gds` | `final.gds` of `flow/finish.tcl` (fill, then KLayout's stream-out of the final DEF) |
+| abstract | `wkv_engine.lef` | `write_abstract_lef -bloat_occupied_layers` on the final database; supply pins are the M9 straps under the bumps |
+| timing models | `wkv_engine_slow.lib`, `wkv_engine_fast.lib` | `write_timing_model` in func mode on the final database and its extraction, one corner a session, clock ports without a driving cell |
+| netlist | `wkv_engine.v` | `write_verilog` of the final database |
+| parasitics | `wkv_engine.spef` | the ECO stage's extraction of the final routes |
+| constraints | `wkv_engine_{func,shift}_{slow,fast}.sdc` | `flow/view_constraints.tcl`: the mode SDCs with each port budget's reference register resolved to its measured clock arrival, so that they need nothing but the views |
+
+`make check-abstract` and `make check-model` read the abstract back
+(pins by edge and layer, supply pins, obstructions) and compare the
+timing model with the block at ports of each interface. `doc/integration.rst`
+gives the chip team the outline, pins, clocks, budgets, resets, scan,
+register port, power and what is an estimate.
 
 ## Closed and open
 
-What is closed: the specification (`doc/`), the bit-exact reference model,
-the RTL at LANES = 8 with the scan groups balanced, the self-checking
-testbench (eleven runs), coverage (99% of lines, 98% of branches) and
-mutants (28 of 30, 20 of 20 in control logic), the four-state reset check,
-and `make signoff` from a clean checkout to GDS with the hand-off views
-(run 7). In run 7's `signoff`: timing in both modes at every corner, the
-`scan_en` bound, clocks, gatesim on the final netlist, equiv, DRC, LVS,
-routing, power in both workloads and the shift workload's IR drop; `rtl`
-on run 7's database with the `[[retimed]]` entry for two flattened arrays. The
-project's own checks on run 7: clock insertion and skew in both modes and
-corners, hold buffers, SLVT share, floorplan, four-state reset and the scan
-shift through all 16 chains. The ECO stage runs in two sessions and ended
-cleanly in run 7 (run 6's single session crashed at its end).
+What is closed, from run 9 (commit af46d1d) and the `signoff` run on
+its results: the specification (`doc/`), the bit-exact reference model,
+the RTL at LANES = 8 (frozen at 29c5054), the self-checking testbench,
+coverage, equivalence, LVS, crossings (with `scan_en` listed as a static
+input), setup and hold in both modes at every corner (setup +32.6 ps at
+SS, hold +6.7 ps at FF), slew and capacitance (the ECO round mended the
+last scan-enable leaf), clocks, the outline (52.1% routed, die
+50,375 um2 at 1.494), static IR drop of both rails in both workloads
+(worst 1.70%, 2.13% at 1.25 times), and the project's own checks on the
+final database: clock insertion and skew in both modes and corners, hold
+buffers (5.39%), SLVT share, floorplan and pin sides, the abstract's pins
+and supplies, the four-state reset check and the scan shift through all
+16 chains. Each own check has been seen to fail on a bad input
+(`runs/check_faults.rst` and the records it names). Equivalence with the RTL (`rtl`) passes with
+the 16 registers that synthesis removes as constants listed
+(`signoff --only rtl` at commit f824bfb: 563 of 30,917 compare points on
+random runs, no difference).
 
-What is open, listed in `signoff/pending` with figures and in `runs/`:
+What is open:
 
-- `electrical`: 28 to 30 scan enables over the 320 ps slew limit under one
-  leaf of run 7's `scan_en` tree; the flow now plants finer leaves with a
-  slew margin (trial at placement: 255 ps), not yet routed.
-- `ir` and the scaled IR check: VSS 4.79% in run 7; the grid of commit
-  95dd38c gives 1.44% in a trial on run 7's database, not yet in a full
-  run. Both count the fakeram Liberty's own macro power besides the
-  specification's SRAM figures, so they are pessimistic estimates.
-- `record`: written by the first passing run.
-- the plan's macro clock offsets (R5) for eight of 16 pins (the high banks'
-  case fixed after run 7), while hold buffers stay at 4.85%;
-- utilization 54.8% against 52%, and 73,186 placed cells against the
-  51,000 estimate;
-- detailed routing time: 82 minutes for the block, and as long again for
-  any ECO change.
+- the sign-off verdict: the `signoff --record` run on run 9's results at
+  commit d368fde failed `rtl` on 18 registers fed by the 16 that synthesis
+  removes as constants, which the configuration lists since (commit
+  f824bfb, where `rtl` passes alone). At landing that run's drc, routing and goals checks were still running. A full `signoff` run
+  at the present configuration, with `--record`, has not been made, so
+  `runs/signoff.csv` is not written;
+- the timing model against the block (listed as `timing_model`): 7 to
+  43 ps at the sampled ports, because `write_timing_model` keeps one
+  clock latency for each arc and drops the block's 5% OCV spread on its
+  tree (`runs/run9_release.rst`, section "The timing model");
+- the plan's macro clock offsets: 2 of 16 pins 20 to 40 ps ahead of their
+  registers, after three tap rules; the 80 ps skew limit, which counts the
+  macro pins, leaves no room for the rest while the launching registers
+  arrive 40 to 50 ps before the latest sink. Hold at every macro input
+  is met, with hold buffers at 5.39% (`doc/plan.rst`, section "Clocks,
+  resets and modes");
+- detailed routing takes 77 minutes, 13,902 violations after the first
+  pass (mostly end-of-line keep-outs on M2 in the densest cell regions),
+  and an ECO change costs a whole-block route again (54 minutes for 60
+  nets), because the router has no incremental mode;
+- 74,008 placed cells against the 51,000 estimate;
+- release 1.0 is not made: `signoff run --release` needs a run with
+  nothing open.
 
 The block is flat, so no flat-timing check across a hierarchy applies.
 
@@ -108,13 +119,13 @@ The block is flat, so no flat-timing check across a hierarchy applies.
 
 | Folder | Content |
 |---|---|
-| `doc/` | specification (`plan.rst`, `interface.rst`, `arithmetic.rst`) and the review table (`design_review.rst`) |
+| `doc/` | specification (`plan.rst`, `interface.rst`, `arithmetic.rst`), the review table (`design_review.rst`) and the integration notes (`integration.rst`) |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | testbench `wkv_engine_tb`, reference model `wkv_model_pkg`, macro models |
-| `tests/` | the four-state reset check's bench |
+| `tests/` | the four-state reset check's and scan shift's benches, and `faults/`, the deliberately broken inputs that the own checks were seen to fail on |
 | `constraints/` | `func.sdc` and `shift.sdc` for sign-off, `flow.sdc` for the flow |
-| `flow/` | Yosys and OpenROAD scripts, one per stage |
-| `scripts/` | the project's own checks |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, and the hand-off views |
+| `scripts/` | the project's own checks and the run records' maps |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `runs/` | run table and records |
 
@@ -142,9 +153,9 @@ mutants, synthesis and global placement.
 
 `make place` builds the flow to detailed placement in `build/flow`, and
 `make signoff` rebuilds every result to GDS (the ECO stage included),
-writes the hand-off views, and runs the project's checks and `signoff` in
-both power workloads. Run 7 took 16 minutes to placement, 12 for the
-clock tree, 113 for global and detailed routing, 3 for the ECO repair
-and 68 for its routing, 2 to the GDS and 2 for the views on 8 threads
-(`runs/run7_release.rst`). A stage is rebuilt when the content of its
-scripts or inputs changes.
+writes and checks the hand-off views, and runs the project's checks and
+`signoff` in both power workloads. Run 9 took 14 minutes to placement, 11 for the
+clock tree, 21 for global routing and its repair, 77 for detailed
+routing, 2 for the ECO repair and 59 for its routing, 2 to the GDS and
+14 for the views and their checks on 8 threads (`runs/run9_release.rst`). A stage is rebuilt when the
+content of its scripts or inputs changes.
