@@ -1,6 +1,6 @@
 # Stand-alone mode constraints for the hand-off views
 # The mode SDCs time the ports against the clock at a reference register
-# that a helper of the sign-off tool picks. The views' SDCs carry the same
+# that a procedure of the sign-off tool picks. The views' SDCs carry the same
 # budgets as plain numbers instead, one file for each mode and corner, with
 # the reference register's clock arrival at that corner folded in: an
 # input delay grows by the late arrival for -max and by the early one for
