@@ -166,8 +166,10 @@ Static IR drop
 --------------
 
 Signoff's ``ir`` check with the bumps at 50 um pitch as the only sources,
-on the routed database before the ECO round, which added four buffers
-(``run9_release.rst``):
+on the final database (the functional workload in the run at commit
+d368fde, the shift workload in ``make signoff``; ``run9_release.rst``). The
+maps are drawn from the routed database before the ECO round, which added
+four buffers and moved neither rail's worst drop by more than 0.001%:
 
 .. list-table::
    :header-rows: 1

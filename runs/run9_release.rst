@@ -308,8 +308,14 @@ commits whose ``build`` folder is run 9's:
   ``product_1`` differed, all fed by 16 RTL registers that synthesis
   removes as constants (``inverse_mantissa[7]`` and low bits of four
   carry-save sums in the recurrence), which had no partner and started
-  free. At landing its drc, routing, goals and record checks were still
-  running, and its verdict is not recorded here.
+  free. DRC passed (0 violations outside the 17 rules that stock blocks
+  break too, 65,254 markers there; the deck ran on 107 of the die's 532
+  windows, as signoff samples them), routing passed (0 opens, shorts or
+  violations, nothing above M7) and the goals passed (die 50,375 um2,
+  aspect 1.494, 14,370 cycles a token-layer, a tail of 29 cycles). The
+  verdict: SIGNOFF FAIL, 26 checks passed, ``rtl`` failed (37.8 minutes,
+  10 threads). ``--record`` wrote ``runs/signoff.csv`` in that worktree,
+  which is not committed, since the run did not pass.
 - Commit f824bfb lists those 16 registers under ``[[retimed]]`` with that
   reason. ``signoff --only rtl`` on run 9's final database then passed:
   9,010 of 9,573 registers' next states proved, the other 563 compare

@@ -21,16 +21,19 @@ lists `scan_en` as a static crossing and brings the pending list up to
 date) passed every check it finished but `rtl`, which failed on 16
 registers that synthesis removes as constants. They are listed since, and
 `rtl` then passes alone, but no full `signoff` run has passed yet.
+That run ended SIGNOFF FAIL with 26 checks passed (DRC, LVS, routing,
+timing, electrical, clocks, IR, gatesim, mutants and the outline goals
+among them) and `rtl` failed.
 
 ## Targets and results
 
-Figures from run 9 (commit af46d1d, `runs/run9_release.rst`); the bench
-rows from run 7's `signoff` run, since the RTL is unchanged.
+Figures from run 9 (commit af46d1d, `runs/run9_release.rst`) and the
+`signoff` run on its final database at commit d368fde.
 
 | Target | Specification | Measured | Where | Status |
 |---|---|---|---|---|
-| token-layer, weight stream never stalling | at most 14,400 cycles | 14,370 | signoff bench (`test=workload`), run 7 | met |
-| tail, last weight beat to last output beat | at most 40 cycles | 29 | signoff bench (`test=workload`), run 7 | met |
+| token-layer, weight stream never stalling | at most 14,400 cycles | 14,370 | signoff goals (bench `test=workload`), run 9 | met |
+| tail, last weight beat to last output beat | at most 40 cycles | 29 | signoff goals (bench `test=workload`), run 9 | met |
 | core clock at SS, 0.63 V, 100 C | 1,111 ps | +32.6 ps on every register path, the 1 ns bound of `scan_en` met by 240 ps | signoff slack, run 9 final | met |
 | hold at FF (and SS), both modes | no violation | +6.7 ps at FF in func and shift, +17.9 ps at SS | signoff slack, run 9 final | met |
 | slew, capacitance | at most 320 ps | 304.6 ps worst at SS (a scan enable), 0 pins over | signoff electrical, run 9 final | met |
@@ -42,9 +45,9 @@ rows from run 7's `signoff` run, since the RTL is unchanged.
 | outline | 1.5:1 at 52% utilization; die 49,600 to 51,000 um2, aspect 1.48 to 1.52 | die 274.37 x 183.60 um (50,375 um2, 1.494), core 272.2 x 181.4 um (1.500), 52.1% routed | `scripts/check_floorplan.tcl` and signoff goals, run 9 final | met |
 | pin sides, macro orientation | as specified | as specified | `scripts/check_floorplan.tcl`, `scripts/abstract_report.tcl`, run 9 | met |
 | scan | 16 chains in four groups | 16 chains (520 to 635 flops), all shift on the final netlist | `scripts/scan_shift.sh`, run 9 final | met |
-| signal layers | M1 to M7 | M2 to M7 | routing, run 9 | see verdict |
-| static IR drop, both modes | at most 3% at 1.25 times the heavier workload | func 82.3 mW: VDD 1.39%, VSS 1.70%; shift 13.1 mW: 0.18%, 0.21%; scaled 2.13% | signoff ir before the ECO round, run 9 | met |
-| DRC, LVS | no class of error beyond a stock block's | router 0 violations; LVS passed on the final GDS | signoff lvs, run 9 final; drc see verdict | see verdict |
+| signal layers | M1 to M7 | M2 to M7, 0 opens, shorts or violations | signoff routing, run 9 final | met |
+| static IR drop, both modes | at most 3% at 1.25 times the heavier workload | func 82.3 mW: VDD 1.39%, VSS 1.70%; shift 13.1 mW: 0.18%, 0.21%; scaled 2.13% | signoff ir, run 9 final (shift in `make signoff`), `scripts/ir_scaled.tcl` | met |
+| DRC, LVS | no class of error beyond a stock block's | 0 violations (65,254 markers in 17 rules that stock blocks break; the deck samples 107 of 532 windows), LVS passed | signoff drc and lvs, run 9 final | met |
 | size | about 51,000 placed cells | 74,008 placed cells, 62,495 in signoff's count of the netlist | run 9 final | 45% over the placed estimate |
 
 ## Hand-off views
@@ -92,7 +95,7 @@ What is open:
 - the sign-off verdict: the `signoff --record` run on run 9's results at
   commit d368fde failed `rtl` on 18 registers fed by the 16 that synthesis
   removes as constants, which the configuration lists since (commit
-  f824bfb, where `rtl` passes alone). At landing that run's drc, routing and goals checks were still running. A full `signoff` run
+  f824bfb, where `rtl` passes alone). A full `signoff` run
   at the present configuration, with `--record`, has not been made, so
   `runs/signoff.csv` is not written;
 - the timing model against the block (listed as `timing_model`): 7 to
