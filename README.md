@@ -15,15 +15,16 @@ The design is **not signed off**, and release 1.0 has not been made.
 Run 9 is `make signoff` from a clean checkout of commit af46d1d on the new
 outline (274.4 x 183.6 um die, 52.1% utilization routed). It built the
 block through detailed routing to 0 violations, an ECO round that mended
-the last slew and hold misses, GDS and the hand-off views, and its own
-checks all pass. `signoff` on its final database (commit d368fde, which
-lists `scan_en` as a static crossing and brings the pending list up to
-date) passed every check it finished but `rtl`, which failed on 16
-registers that synthesis removes as constants. They are listed since, and
-`rtl` then passes alone, but no full `signoff` run has passed yet.
-That run ended SIGNOFF FAIL with 26 checks passed (DRC, LVS, routing,
-timing, electrical, clocks, IR, gatesim, mutants and the outline goals
-among them) and `rtl` failed.
+the last slew and hold misses, GDS and the hand-off views. Its own checks
+pass, with the timing model's difference from the block listed; the
+scaled IR check passed once given the functional report, which the
+stopped sign-off step of `make signoff` had not written. `signoff` on the
+final database (commit d368fde, which lists `scan_en` as a static
+crossing and brings the pending list up to date) ended SIGNOFF FAIL with
+26 checks passed (DRC, LVS, routing, timing, electrical, clocks, IR,
+gatesim, mutants and the outline goals among them) and `rtl` failed, on
+16 registers that synthesis removes as constants. They are listed since,
+and `rtl` then passes alone, but no full `signoff` run has passed yet.
 
 ## Targets and results
 
