@@ -178,6 +178,9 @@ bumps: $(FLOW)/3_pdn.odb
 SHIFT_POWER := -D power_mode=shift -D power_workload="test=scan +period_ns=2.5 +shift_edges=4400" \
   -D power_from=shift_begin_ns -D power_to=shift_end_ns
 
+# SIGNOFF_FLAGS=--release applies the release bars to the main run.
+SIGNOFF_FLAGS ?=
+
 signoff: $(FLOW)/final.gds
 	status=0; \
 	$(MAKE) views || status=1; \
@@ -188,7 +191,7 @@ signoff: $(FLOW)/final.gds
 	bash scripts/xcheck.sh || status=1; \
 	bash scripts/scan_shift.sh $(FLOW)/final.odb || status=1; \
 	CHECK_DB=$(FLOW)/final.odb $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
-	signoff run signoff/wkv_engine.toml -j 8 || status=1; \
+	signoff run signoff/wkv_engine.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/wkv_engine.toml -j 8 --only power,ir $(SHIFT_POWER) \
 	  --out build/signoff/wkv_engine-shift || status=1; \
 	tclsh scripts/ir_scaled.tcl || status=1; \
