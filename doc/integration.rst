@@ -15,7 +15,9 @@ View                                                Content
 ``wkv_engine.gds``                                  final layout with filler cells
 ``wkv_engine.lef``                                  abstract with pins and obstructions
 ``wkv_engine_slow.lib``, ``wkv_engine_fast.lib``    timing models at SS (0.63 V, 100 C) and FF,
-                                                    functional mode
+                                                    functional mode, for late (``-max``) timing
+``wkv_engine_slow_early.lib``,                      the same for early (``-min``) timing
+``wkv_engine_fast_early.lib``
 ``wkv_engine.v``, ``wkv_engine.spef``               final netlist and its extracted parasitics
 ``wkv_engine_<mode>_<corner>.sdc``                  stand-alone constraints of each mode and
                                                     corner, from ``flow/view_constraints.tcl``
@@ -182,12 +184,12 @@ port against the clock at the reference register, not against the edge at
 the ``clk`` pin. An input delay of 445 ps thus means that the data reach the
 pin 445 ps after the block's registers see the edge. The hand-off SDCs,
 one for each mode and corner, carry the same budgets as plain numbers
-against the pin. An input delay grows by the reference register's late
-arrival for ``-max`` and by its early arrival for ``-min``, and an output
-delay shrinks by the early arrival for ``-max`` and by the late one for
-``-min``, so that the OCV spread of the block's tree stays on the
-pessimistic side. At SS the activation's inputs become ``-max 445 + M``
-and ``-min M`` with the late and early M of that corner.
+against the pin. The block's own timing takes the reference register's
+late arrival for ``-max`` and its early arrival for ``-min``, on inputs and
+outputs alike, so an input delay grows and an output delay shrinks by that
+arrival. At SS the activation's inputs become ``-max 445 + M`` and ``-min M``
+with the late and early M of that corner, and its output ``act_ready``
+becomes ``-max 445 - M`` and ``-min -M``.
 
 For the chip this means that both ends of a port are taken to be clocked by
 the same edge at the same time. Take L as the latency at which the chip's
@@ -203,6 +205,40 @@ outputs it takes d from the outside's setup time. M differs between SS and
 FF, so the match has to hold at both corners, and what is left over belongs
 to the top's skew budget. The same holds for ``reg_clk`` against its M, and
 in shift for each group clock against the test-clock edge that pulses it.
+
+Timing models
+-------------
+
+Each corner has two Liberty views of the functional mode. The late one is
+read for ``-max`` timing and the early one for ``-min``, for example in
+OpenSTA::
+
+    read_liberty -corner ss -max wkv_engine_slow.lib
+    read_liberty -corner ss -min wkv_engine_slow_early.lib
+
+The two differ only in their clock-to-output tables. A Liberty arc has one
+table for both analyses, and within a corner the block's early arrivals at
+its outputs lie about 6% below the late ones (the cells' capacitance ranges),
+so a top that reads the late view alone is optimistic for hold at the
+block's outputs, by 13 ps at ``reg_ack`` and 19 ps at ``out_data[0]`` at SS
+(from the block's nominal arrivals).
+
+The setup and hold arcs of the inputs carry the block's margins with its 5%
+OCV derates applied, because the top cannot derate inside the block. The
+clock-to-output tables are nominal, and the top's own derates apply to them
+as to any cell. Every arc counts from the pin, so the top's driver at the
+``clk`` and ``reg_clk`` pins and at the inputs adds to it in the usual way.
+The arcs hold for the clock slew that a BUFx2 gives at the clock pins
+(25 ps on ``clk`` and 43 ps on ``reg_clk`` at SS). ``rst_n``, ``reg_rst_n``
+and ``scan_en`` are bounded by a 1 ns maximum delay inside the block, which a
+model cannot carry, and keep the nominal arcs that ``write_timing_model``
+gives them. The top should constrain them as the block does.
+
+``scripts/model_check.tcl`` times the views in a wrapper with the hand-off
+SDC and the specification's 5% derates, and compares each sampled port
+with the block's own timing on the extracted routes. On run 9's final
+database the two agree within 2.0 ps at SS and 1.1 ps at FF
+(``runs/timing_model.rst``).
 
 Resets
 ------

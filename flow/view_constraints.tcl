@@ -2,10 +2,10 @@
 # The mode SDCs time the ports against the clock at a reference register
 # that a procedure of the sign-off tool picks. The views' SDCs carry the same
 # budgets as plain numbers instead, one file for each mode and corner, with
-# the reference register's clock arrival at that corner folded in: an
-# input delay grows by the late arrival for -max and by the early one for
-# -min, and an output delay shrinks by the early arrival for -max and by
-# the late one for -min.
+# the reference register's clock arrival at that corner folded in. The
+# sign-off timing takes the reference's late arrival for -max and its early
+# arrival for -min, for outputs as well as inputs, so an input delay grows
+# and an output delay shrinks by that arrival.
 set build $::env(FLOW_BUILD)
 set views $build/views
 
@@ -41,7 +41,7 @@ foreach mode {func shift} {
         if {$kind eq "input"} {
           set delay [expr {$delay + $arrival($clock,$side)}]
         } else {
-          set delay [expr {$delay - $arrival($clock,[expr {$side eq "max" ? "min" : "max"}])}]
+          set delay [expr {$delay - $arrival($clock,$side)}]
         }
         puts $out [format "set_%s_delay -clock %s -%s %.2f %s" $kind $clock $side $delay $ports]
         continue

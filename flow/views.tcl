@@ -39,17 +39,17 @@ foreach {key pin} [array get ::clock_arrival::chosen] {
 }
 close $latency_file
 
-# Timing model
-# The clock ports lose their driving cell, which the model would otherwise
-# count into every arc from them.
-if {$mode eq "func"} {
-  set_drive 0 [get_ports {clk reg_clk}]
-  write_timing_model -library_name wkv_engine_$corner $views/wkv_engine_$corner.lib
-}
-
 # Abstract, netlist and parasitics, once
 if {$mode eq "func" && $corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/wkv_engine.lef
   write_verilog $views/wkv_engine.v
   file copy -force $build/8_eco.spef $views/wkv_engine.spef
+}
+
+# Timing models, late and early
+# flow/model_arcs.tcl changes the session's derates and uncertainty, so it
+# comes last.
+if {$mode eq "func"} {
+  write_timing_model -library_name wkv_engine_$corner $views/wkv_engine_$corner.lib
+  source flow/model_arcs.tcl
 }

@@ -319,8 +319,17 @@ commits whose ``build`` folder is run 9's:
 - Commit f824bfb lists those 16 registers under ``[[retimed]]`` with that
   reason. ``signoff --only rtl`` on run 9's final database then passed:
   9,010 of 9,573 registers' next states proved, the other 563 compare
-  points with no difference in 64 random runs of 20,000 cycles. A full
-  run at this configuration has not been made.
+  points with no difference in 64 random runs of 20,000 cycles.
+- Commit 7e0bed8 (configuration of f824bfb, pending list holding only the
+  own ``timing_model`` row) in a worktree beside the project, so that the
+  lock was compared, with ``--record`` on 12 threads: every check ran, and
+  the run ended in 32.9 minutes with::
+
+    SIGNOFF PASS wkv_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+  ``record`` wrote ``runs/signoff.csv`` (20 figures, among them setup
+  +32.6 ps, hold +6.7 ps, 82.28 mW, 62,777 cells in signoff's count),
+  committed with b52aaf6.
 
 The shift workload's run on the final database: 13.1 mW, VDD 0.18%, VSS
 0.21%; its only failure is the IR pending row of commit af46d1d.
@@ -345,4 +354,6 @@ views) added. What is left scales with the clock tree's latency (about
 of the block's own tree: ``write_timing_model`` keeps one clock latency
 for each arc, so the early and late spread of the tree inside the block
 is lost. A top that applies its own OCV to the model's arcs recovers most
-of it. The difference stays listed.
+of it. The difference stayed listed after this run. ``timing_model.rst``
+traces it to four causes and gives the fix, with which the models agree
+with the block within 2 ps.

@@ -53,7 +53,8 @@ if {[info exists ::env(CHECK_SIDE)] && $::env(CHECK_SIDE) eq "model"} {
   # This part runs in sta, which links a netlist on Liberty alone, where
   # openroad would need the technology and the abstract as well. The kit's
   # BUFx2 is read for the driving cell of the constraints.
-  read_liberty $views/wkv_engine_$corner.lib
+  read_liberty -max $views/wkv_engine_$corner.lib
+  read_liberty -min $views/wkv_engine_${corner}_early.lib
   read_liberty [lsearch -inline -glob [cell_libraries $corner_tag($corner) RVT] *INVBUF*]
 
   # Wrapper with every port of the model brought to a top port
@@ -90,15 +91,18 @@ if {[info exists ::env(CHECK_SIDE)] && $::env(CHECK_SIDE) eq "model"} {
   link_design wkv_engine_wrapper
 
   # Port constraints of the stand-alone SDC
-  # Case analysis and derates name the block's own cells, so only the
-  # clocks, uncertainties, loads, drivers and port delays are kept.
+  # Case analysis and the macros' derates name the block's own cells, so
+  # only the clocks, uncertainties, loads, drivers, port delays and the
+  # global derates are kept. The global derates stand for the top level's
+  # own, which apply to the model's clock-to-output arcs.
   set source [open $views/wkv_engine_func_$corner.sdc]
   set ports_sdc [open $scratch/wkv_engine_func_${corner}_ports.sdc w]
   foreach line [split [read $source] "\n"] {
     if {[string match {*\\} $line]} {
       error "$views/wkv_engine_func_$corner.sdc: continued line '$line'"
     }
-    if {[regexp {^(create_clock|set_clock_uncertainty|set_input_delay|set_output_delay|set_load|set_driving_cell) } $line]} {
+    if {[regexp {^(create_clock|set_clock_uncertainty|set_input_delay|set_output_delay|set_load|set_driving_cell) } $line]
+        || [regexp {^set_timing_derate -cell_delay -net_delay -(early|late) [0-9.]+$} $line]} {
       puts $ports_sdc $line
     }
   }
@@ -175,7 +179,7 @@ close $file
 source scripts/check_common.tcl
 puts "Timing model against the block, func mode, $corner corner ($corner_tag($corner))"
 puts "Block: $build/final.odb with constraints/func.sdc and $parasitics"
-puts "Model: $views/wkv_engine_$corner.lib in a wrapper with the port constraints of $views/wkv_engine_func_$corner.sdc"
+puts "Model: $views/wkv_engine_$corner.lib (late) and $views/wkv_engine_${corner}_early.lib (early) in a wrapper with the port constraints of $views/wkv_engine_func_$corner.sdc"
 puts [format "%-15s %-6s %11s %11s %11s" port check "block (ps)" "model (ps)" "difference"]
 set misses {}
 set estimates 0

@@ -11,25 +11,24 @@ the receptance-gated results out in BF16. It is one flat block in ASAP7 at
 
 ![Routed wkv_engine, run 9](runs/final.png)
 
-The design is **not signed off**, and release 1.0 has not been made.
+The design is **not yet signed off**, and release 1.0 has not been made.
 Run 9 is `make signoff` from a clean checkout of commit af46d1d on the new
 outline (274.4 x 183.6 um die, 52.1% utilization routed). It built the
 block through detailed routing to 0 violations, an ECO round that mended
-the last slew and hold misses, GDS and the hand-off views. Its own checks
-pass, with the timing model's difference from the block listed; the
-scaled IR check passed once given the functional report, which the
-stopped sign-off step of `make signoff` had not written. `signoff` on the
-final database (commit d368fde, which lists `scan_en` as a static
-crossing and brings the pending list up to date) ended SIGNOFF FAIL with
-26 checks passed (DRC, LVS, routing, timing, electrical, clocks, IR,
-gatesim, mutants and the outline goals among them) and `rtl` failed, on
-16 registers that synthesis removes as constants. They are listed since,
-and `rtl` then passes alone, but no full `signoff` run has passed yet.
+the last slew and hold misses, GDS and the hand-off views. `signoff` on its
+final database at commit 7e0bed8, whose flow is that of af46d1d, ended
+**SIGNOFF PASS** with 28 checks passed and wrote `runs/signoff.csv`. The
+own checks passed on run 9 except the timing model's, which missed the
+block by up to 43 ps. The views step has since been fixed, and on run 9's
+final database the models now agree with the block within 2.0 ps at SS
+and 1.1 ps at FF (`runs/timing_model.rst`), so nothing stands on the
+pending list. The block counts as signed off once one `make signoff` from
+a clean checkout of the present flow passes, with the release bars.
 
 ## Targets and results
 
 Figures from run 9 (commit af46d1d, `runs/run9_release.rst`) and the
-`signoff` run on its final database at commit d368fde.
+`signoff` run on its final database at commit 7e0bed8.
 
 | Target | Specification | Measured | Where | Status |
 |---|---|---|---|---|
@@ -60,7 +59,8 @@ one OpenROAD session for each corner and mode. Nothing of it is committed.
 |---|---|---|
 | layout | `wkv_engine.gds` | `final.gds` of `flow/finish.tcl` (fill, then KLayout's stream-out of the final DEF) |
 | abstract | `wkv_engine.lef` | `write_abstract_lef -bloat_occupied_layers` on the final database; supply pins are the M9 straps under the bumps |
-| timing models | `wkv_engine_slow.lib`, `wkv_engine_fast.lib` | `write_timing_model` in func mode on the final database and its extraction, one corner a session, clock ports without a driving cell |
+| timing models, late | `wkv_engine_slow.lib`, `wkv_engine_fast.lib` | `write_timing_model` in func mode on the final database and its extraction, one corner a session; `flow/model_arcs.tcl` then sets the inputs' checks to the block's derated margins and the clock-to-output tables to its latest arrivals, all counted from the pins |
+| timing models, early | `wkv_engine_slow_early.lib`, `wkv_engine_fast_early.lib` | the same with the earliest arrivals, to be read with `-min` (`doc/integration.rst`, section "Timing models") |
 | netlist | `wkv_engine.v` | `write_verilog` of the final database |
 | parasitics | `wkv_engine.spef` | the ECO stage's extraction of the final routes |
 | constraints | `wkv_engine_{func,shift}_{slow,fast}.sdc` | `flow/view_constraints.tcl`: the mode SDCs with each port budget's reference register resolved to its measured clock arrival, so that they need nothing but the views |
@@ -87,22 +87,18 @@ buffers (5.39%), SLVT share, floorplan and pin sides, the abstract's pins
 and supplies, the four-state reset check and the scan shift through all
 16 chains. Each own check has been seen to fail on a bad input
 (`runs/check_faults.rst` and the records it names). Equivalence with the RTL (`rtl`) passes with
-the 16 registers that synthesis removes as constants listed
-(`signoff --only rtl` at commit f824bfb: 563 of 30,917 compare points on
-random runs, no difference).
+the 16 registers that synthesis removes as constants listed (563 of
+30,917 compare points on random runs, no difference). The timing models
+agree with the block within 2.0 ps at SS and 1.1 ps at FF at the sampled
+ports of every interface (trial views on run 9's final database,
+`runs/timing_model.rst`).
 
 What is open:
 
-- the sign-off verdict: the `signoff --record` run on run 9's results at
-  commit d368fde failed `rtl` on 18 registers fed by the 16 that synthesis
-  removes as constants, which the configuration lists since (commit
-  f824bfb, where `rtl` passes alone). A full `signoff` run
-  at the present configuration, with `--record`, has not been made, so
-  `runs/signoff.csv` is not written;
-- the timing model against the block (listed as `timing_model`): 7 to
-  43 ps at the sampled ports, because `write_timing_model` keeps one
-  clock latency for each arc and drops the block's 5% OCV spread on its
-  tree (`runs/run9_release.rst`, section "The timing model");
+- the sign-off verdict of one clean `make signoff` with the release bars
+  (`make signoff SIGNOFF_FLAGS=--release`) on the present flow. Run 9's
+  results passed `signoff` at commit 7e0bed8, but its own `signoff` step
+  was stopped, and its timing models were the old ones;
 - the plan's macro clock offsets: 2 of 16 pins 20 to 40 ps ahead of their
   registers, after three tap rules; the 80 ps skew limit, which counts the
   macro pins, leaves no room for the rest while the launching registers
@@ -114,8 +110,9 @@ What is open:
   and an ECO change costs a whole-block route again (54 minutes for 60
   nets), because the router has no incremental mode;
 - 74,008 placed cells against the 51,000 estimate;
-- release 1.0 is not made: `signoff run --release` needs a run with
-  nothing open.
+- the resets and `scan_en` keep `write_timing_model`'s nominal arcs in the
+  models, because the block bounds them by a maximum delay that a model
+  cannot carry (`doc/integration.rst`, section "Timing models").
 
 The block is flat, so no flat-timing check across a hierarchy applies.
 
