@@ -46,7 +46,7 @@ stamps: | $(LOGS)
 	@$(call STAMP,$(FLOW)/8_route.md5,flow/route.tcl $(CONFIG) constraints/flow.sdc)
 	@$(call STAMP,$(FLOW)/8_eco.md5,flow/eco.tcl flow/eco_route.tcl $(CONFIG) constraints/flow.sdc)
 	@$(call STAMP,$(FLOW)/9_finish.md5,flow/finish.tcl $(CONFIG))
-	@$(call STAMP,$(FLOW)/10_views.md5,flow/views.tcl flow/view_constraints.tcl $(CONFIG) constraints/func.sdc constraints/shift.sdc)
+	@$(call STAMP,$(FLOW)/10_views.md5,flow/views.tcl flow/model_arcs.tcl flow/view_constraints.tcl $(CONFIG) constraints/func.sdc constraints/shift.sdc)
 
 $(FLOW)/%.md5: stamps ;
 
