@@ -148,8 +148,8 @@ It runs `signoff` on the lock, design, bench, coverage and mutants, the
 four-state reset check, the flow through global placement and scan, the
 flow's constraint and floorplan checks, `signoff`'s early checks on the
 placed database in both modes, and the scan shift simulation on the
-stitched database. On the landing of commit 5c32508, CI passed in 1,258 s
-(21 minutes), just over the 20 minutes that CI aims at. Most of it is
+stitched database. On the landing of commit 7e0bed8, CI passed in 1,154 s
+(19 minutes), within the 20 minutes that CI aims at. Most of it is
 mutants, synthesis and global placement.
 
 `make place` builds the flow to detailed placement in `build/flow`, and
