@@ -127,7 +127,9 @@ The hand-off timing model reads these ports 7 to 43 ps differently
 (``signoff/pending``, row ``timing_model``): write_timing_model keeps one
 clock latency for each arc and so loses the block's OCV spread on its
 clock tree. The register port, on the short ``reg_clk`` tree, agrees
-within 4 ps in hold.
+within 4 ps in hold. The models written since from the same database agree
+within 2 ps (``timing_model.rst``), where four causes of the difference are
+traced.
 
 Clocks
 ------
