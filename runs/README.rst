@@ -190,6 +190,15 @@ changing. The records below give the causes and fixes.
      - 0 (routing)
      - 0 (router)
      - 10,023 cells, 52.1% utilization
+   * - 10
+     - clean clone of b52aaf6, checks at 14f1615
+     - GDS, views, ``signoff --release``
+     - +32.6 (registers, signoff)
+     - 0
+     - +6.7 (FF, both modes, signoff)
+     - 0 (routing)
+     - 0
+     - 10,024 cells, 52.1% utilization
 
 Overflow is the global placer's final density overflow (0.0995 in run 5,
 where global placement ended at +21 ps), or the global router's where the
@@ -226,3 +235,7 @@ Records:
 - run9_release.rst: ``make signoff`` on the new outline (commit af46d1d),
   its stages, routing violations by rule and place, clocks, hold buffers
   and sign-off
+- timing_model.rst: the hand-off timing models against the block, four
+  causes of their difference and the fix
+- run10_release.rst: the release run, ``make signoff`` with the release
+  bars from a clean clone, with databases equal to run 9's

@@ -9,46 +9,43 @@ the WKV recurrence with all 24 layers' state in its own memories, and sends
 the receptance-gated results out in BF16. It is one flat block in ASAP7 at
 900 MHz with 13 SRAM macros and staggered-shift scan.
 
-![Routed wkv_engine, run 9](runs/final.png)
+![Routed wkv_engine, runs 9 and 10](runs/final.png)
 
-The design is **not yet signed off**, and release 1.0 has not been made.
-Run 9 is `make signoff` from a clean checkout of commit af46d1d on the new
-outline (274.4 x 183.6 um die, 52.1% utilization routed). It built the
-block through detailed routing to 0 violations, an ECO round that mended
-the last slew and hold misses, GDS and the hand-off views. `signoff` on its
-final database at commit 7e0bed8, whose flow is that of af46d1d, ended
-**SIGNOFF PASS** with 28 checks passed and wrote `runs/signoff.csv`. The
-own checks passed on run 9 except the timing model's, which missed the
-block by up to 43 ps. The views step has since been fixed, and on run 9's
-final database the models now agree with the block within 2.0 ps at SS
-and 1.1 ps at FF (`runs/timing_model.rst`), so nothing stands on the
-pending list. The block counts as signed off once one `make signoff` from
-a clean checkout of the present flow passes, with the release bars.
+**Release 1.0** is commit 14f1615, and the design is **signed off**.
+Run 10 is the release run: `make signoff SIGNOFF_FLAGS=--release` from a
+clean clone beside the project, with the flow of commit b52aaf6 built to
+GDS and the views and checks run at 14f1615. It ended SIGNOFF PASS with
+the release bars, 29 checks passed and nothing open, and every one of the
+project's own checks passed (`runs/run10_release.rst`). Run 10's databases
+are bit for bit those of run 9 (commit af46d1d, the same flow), so the
+figures below and the records of run 9 hold for both. Later commits add
+only the records of the release.
 
 ## Targets and results
 
-Figures from run 9 (commit af46d1d, `runs/run9_release.rst`) and the
-`signoff` run on its final database at commit 7e0bed8.
+Figures from run 10 (`runs/run10_release.rst`), whose databases equal
+run 9's (commit af46d1d, `runs/run9_release.rst`), and its `signoff
+--release` run at commit 14f1615.
 
 | Target | Specification | Measured | Where | Status |
 |---|---|---|---|---|
-| token-layer, weight stream never stalling | at most 14,400 cycles | 14,370 | signoff goals (bench `test=workload`), run 9 | met |
-| tail, last weight beat to last output beat | at most 40 cycles | 29 | signoff goals (bench `test=workload`), run 9 | met |
-| core clock at SS, 0.63 V, 100 C | 1,111 ps | +32.6 ps on every register path, the 1 ns bound of `scan_en` met by 240 ps | signoff slack, run 9 final | met |
-| hold at FF (and SS), both modes | no violation | +6.7 ps at FF in func and shift, +17.9 ps at SS | signoff slack, run 9 final | met |
-| slew, capacitance | at most 320 ps | 304.6 ps worst at SS (a scan enable), 0 pins over | signoff electrical, run 9 final | met |
-| clock insertion, both modes | at most 350 ps | 292.5 ps at SS, 170.9 ps at FF, in func and in shift | `scripts/clock_report.tcl`, run 9 final | met |
-| clock skew, both modes | at most 80 ps | 66.9 ps in func, 41.2 to 54.1 ps on the shift clocks at SS | `scripts/clock_report.tcl`, run 9 final | met |
-| macro clock ahead of its registers (plan) | 20 to 40 ps | 2 of 16 pins; the skew limit, which counts macro pins, keeps the rest within -38 to +20 ps | `scripts/clock_report.tcl`, run 9 final | not met, see `doc/plan.rst` |
-| SLVT share | at most 35% of cells | 1.2% (901 of 74,008) | `scripts/check_floorplan.tcl`, run 9 final | met |
-| hold buffers | under 10% of cell area | 5.39% (7,412 buffers) | `scripts/hold_buffers.tcl`, run 9 final | met |
-| outline | 1.5:1 at 52% utilization; die 49,600 to 51,000 um2, aspect 1.48 to 1.52 | die 274.37 x 183.60 um (50,375 um2, 1.494), core 272.2 x 181.4 um (1.500), 52.1% routed | `scripts/check_floorplan.tcl` and signoff goals, run 9 final | met |
-| pin sides, macro orientation | as specified | as specified | `scripts/check_floorplan.tcl`, `scripts/abstract_report.tcl`, run 9 | met |
-| scan | 16 chains in four groups | 16 chains (520 to 635 flops), all shift on the final netlist | `scripts/scan_shift.sh`, run 9 final | met |
-| signal layers | M1 to M7 | M2 to M7, 0 opens, shorts or violations | signoff routing, run 9 final | met |
-| static IR drop, both modes | at most 3% at 1.25 times the heavier workload | func 82.3 mW: VDD 1.39%, VSS 1.70%; shift 13.1 mW: 0.18%, 0.21%; scaled 2.13% | signoff ir, run 9 final (shift in `make signoff`), `scripts/ir_scaled.tcl` | met |
-| DRC, LVS | no class of error beyond a stock block's | 0 violations (65,254 markers in 17 rules that stock blocks break; the deck samples 107 of 532 windows), LVS passed | signoff drc and lvs, run 9 final | met |
-| size | about 51,000 placed cells | 74,008 placed cells, 62,495 in signoff's count of the netlist | run 9 final | 45% over the placed estimate |
+| token-layer, weight stream never stalling | at most 14,400 cycles | 14,370 | signoff goals (bench `test=workload`), run 10 | met |
+| tail, last weight beat to last output beat | at most 40 cycles | 29 | signoff goals (bench `test=workload`), run 10 | met |
+| core clock at SS, 0.63 V, 100 C | 1,111 ps | +32.6 ps on every register path, the 1 ns bound of `scan_en` met by 240 ps | signoff slack, run 10 final | met |
+| hold at FF (and SS), both modes | no violation | +6.7 ps at FF in func and shift, +17.9 ps at SS | signoff slack, run 10 final | met |
+| slew, capacitance | at most 320 ps | 304.6 ps worst at SS (a scan enable), 0 pins over | signoff electrical, run 10 final | met |
+| clock insertion, both modes | at most 350 ps | 292.5 ps at SS, 170.9 ps at FF, in func and in shift | `scripts/clock_report.tcl`, run 10 final | met |
+| clock skew, both modes | at most 80 ps | 66.9 ps in func, 41.2 to 54.1 ps on the shift clocks at SS | `scripts/clock_report.tcl`, run 10 final | met |
+| macro clock ahead of its registers (plan) | 20 to 40 ps | 2 of 16 pins; the skew limit, which counts macro pins, keeps the rest within -38 to +20 ps | `scripts/clock_report.tcl`, run 10 final | not met, see `doc/plan.rst` |
+| SLVT share | at most 35% of cells | 1.2% (901 of 74,008) | `scripts/check_floorplan.tcl`, run 10 final | met |
+| hold buffers | under 10% of cell area | 5.39% (7,412 buffers) | `scripts/hold_buffers.tcl`, run 10 final | met |
+| outline | 1.5:1 at 52% utilization; die 49,600 to 51,000 um2, aspect 1.48 to 1.52 | die 274.37 x 183.60 um (50,375 um2, 1.494), core 272.2 x 181.4 um (1.500), 52.1% routed | `scripts/check_floorplan.tcl` and signoff goals, run 10 final | met |
+| pin sides, macro orientation | as specified | as specified | `scripts/check_floorplan.tcl`, `scripts/abstract_report.tcl`, run 10 | met |
+| scan | 16 chains in four groups | 16 chains (520 to 635 flops), all shift on the final netlist | `scripts/scan_shift.sh`, run 10 final | met |
+| signal layers | M1 to M7 | M2 to M7, 0 opens, shorts or violations | signoff routing, run 10 final | met |
+| static IR drop, both modes | at most 3% at 1.25 times the heavier workload | func 82.3 mW: VDD 1.39%, VSS 1.70%; shift 13.1 mW: 0.18%, 0.21%; scaled 2.13% | signoff ir, run 10 (shift workload in `make signoff`), `scripts/ir_scaled.tcl` | met |
+| DRC, LVS | no class of error beyond a stock block's | 0 violations (65,254 markers in 17 rules that stock blocks break; the deck samples 107 of 532 windows), LVS passed | signoff drc and lvs, run 10 final | met |
+| size | about 51,000 placed cells | 74,008 placed cells, 62,495 in signoff's count of the netlist | run 10 final | 45% over the placed estimate |
 
 ## Hand-off views
 
@@ -73,42 +70,39 @@ register port, power and what is an estimate.
 
 ## Closed and open
 
-What is closed, from run 9 (commit af46d1d) and the `signoff` run on
-its results: the specification (`doc/`), the bit-exact reference model,
-the RTL at LANES = 8 (frozen at 29c5054), the self-checking testbench,
-coverage, equivalence, LVS, crossings (with `scan_en` listed as a static
+What is closed, from run 10 and its `signoff --release` run: the
+specification (`doc/`), the bit-exact reference model, the RTL at
+LANES = 8 (frozen at 29c5054), the self-checking testbench, coverage,
+mutants, equivalence (with the 16 registers that synthesis removes as
+constants listed; 563 of 30,917 compare points rest on random runs, with
+no difference), LVS, DRC, crossings (with `scan_en` listed as a static
 input), setup and hold in both modes at every corner (setup +32.6 ps at
-SS, hold +6.7 ps at FF), slew and capacitance (the ECO round mended the
-last scan-enable leaf), clocks, the outline (52.1% routed, die
-50,375 um2 at 1.494), static IR drop of both rails in both workloads
-(worst 1.70%, 2.13% at 1.25 times), and the project's own checks on the
-final database: clock insertion and skew in both modes and corners, hold
-buffers (5.39%), SLVT share, floorplan and pin sides, the abstract's pins
-and supplies, the four-state reset check and the scan shift through all
-16 chains. Each own check has been seen to fail on a bad input
-(`runs/check_faults.rst` and the records it names). Equivalence with the RTL (`rtl`) passes with
-the 16 registers that synthesis removes as constants listed (563 of
-30,917 compare points on random runs, no difference). The timing models
-agree with the block within 2.0 ps at SS and 1.1 ps at FF at the sampled
-ports of every interface (trial views on run 9's final database,
-`runs/timing_model.rst`).
+SS, hold +6.7 ps at FF), slew and capacitance, clocks, the outline (52.1%
+routed, die 50,375 um2 at 1.494), static IR drop of both rails in both
+workloads (worst 1.70%, 2.13% at 1.25 times), the recorded figures, and the
+project's own checks on the final database: clock insertion and skew in
+both modes and corners, hold buffers (5.39%), SLVT share, floorplan and pin
+sides, the abstract's pins and supplies, the timing models against the
+block (within 2.0 ps at SS and 1.1 ps at FF, `runs/timing_model.rst`), the
+four-state reset check and the scan shift through all 16 chains. Each own
+check has been seen to fail on a bad input (`runs/check_faults.rst` and the
+records it names).
 
-What is open:
+What stays open, with nothing on the pending list, since none of it is a
+sign-off check or a target of the specification:
 
-- the sign-off verdict of one clean `make signoff` with the release bars
-  (`make signoff SIGNOFF_FLAGS=--release`) on the present flow. Run 9's
-  results passed `signoff` at commit 7e0bed8, but its own `signoff` step
-  was stopped, and its timing models were the old ones;
 - the plan's macro clock offsets: 2 of 16 pins 20 to 40 ps ahead of their
   registers, after three tap rules; the 80 ps skew limit, which counts the
   macro pins, leaves no room for the rest while the launching registers
   arrive 40 to 50 ps before the latest sink. Hold at every macro input
   is met, with hold buffers at 5.39% (`doc/plan.rst`, section "Clocks,
   resets and modes");
-- detailed routing takes 77 minutes, 13,902 violations after the first
-  pass (mostly end-of-line keep-outs on M2 in the densest cell regions),
-  and an ECO change costs a whole-block route again (54 minutes for 60
-  nets), because the router has no incremental mode;
+- detailed routing takes 79 minutes in run 10, with 13,902 violations
+  after the first pass (mostly end-of-line keep-outs on M2 in the densest
+  cell regions). The fix to try, cell padding in the north band, has not
+  been tried, because its trial needs a detailed route of its own. An ECO
+  change costs a whole-block route again (55 minutes for 60 nets), because
+  the router has no incremental mode;
 - 74,008 placed cells against the 51,000 estimate;
 - the resets and `scan_en` keep `write_timing_model`'s nominal arcs in the
   models, because the block bounds them by a maximum delay that a model
@@ -155,8 +149,10 @@ mutants, synthesis and global placement.
 `make place` builds the flow to detailed placement in `build/flow`, and
 `make signoff` rebuilds every result to GDS (the ECO stage included),
 writes and checks the hand-off views, and runs the project's checks and
-`signoff` in both power workloads. Run 9 took 14 minutes to placement, 11 for the
-clock tree, 21 for global routing and its repair, 77 for detailed
-routing, 2 for the ECO repair and 59 for its routing, 2 to the GDS and
-14 for the views and their checks on 8 threads (`runs/run9_release.rst`). A stage is rebuilt when the
+`signoff` in both power workloads; `SIGNOFF_FLAGS=--release` applies the
+release bars. Run 10 took 13 minutes to placement, 11 for the clock tree,
+19 for global routing and its repair, 79 for detailed routing, 4 for the
+ECO repair and 55 for its routing, 3 to the GDS, and 71 for the views, the
+own checks and `signoff` with the release bars, on 8 threads
+(`runs/run10_release.rst`). A stage is rebuilt when the
 content of its scripts or inputs changes.
