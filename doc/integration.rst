@@ -7,7 +7,9 @@ weight stream from the shared buffer on the south edge, and sends its results
 east. The register port, the resets, the clock and the scan pins sit on the
 north edge. These notes give what the chip team needs to place, connect,
 clock and power it from the hand-off views, which ``make views`` writes to
-``build/flow/views``.
+``build/flow/views``. The figures come from run 9. The release run, run 10,
+built the same databases bit for bit and its views passed the same checks
+(run record "Run 10: the release run").
 
 ==================================================  ============================================
 View                                                Content
@@ -236,9 +238,9 @@ gives them. The top should constrain them as the block does.
 
 ``scripts/model_check.tcl`` times the views in a wrapper with the hand-off
 SDC and the specification's 5% derates, and compares each sampled port
-with the block's own timing on the extracted routes. On run 9's final
-database the two agree within 2.0 ps at SS and 1.1 ps at FF
-(``runs/timing_model.rst``).
+with the block's own timing on the extracted routes. On the final
+database of runs 9 and 10 the two agree within 2.0 ps at SS and 1.1 ps at
+FF (run record "Timing model against the block").
 
 Resets
 ------
