@@ -326,6 +326,13 @@ edge. The first edge after ``scan_en`` rises pulses group 0, the next group
 1, and so on, and the counter is brought out as ``scan_group`` so that the
 chip's scan controller sees the phase at the boundary.
 
+Nine unit clock gates save power where a unit idles most of the time: one
+on the token-shift datapath and one on each lane's result register. Their
+test enables are tied to ``scan_en``, so they pass every edge of their
+group in shift. Every gated clock, root or unit, rises only
+at a rising edge of ``clk``, because a gate's latch holds its enable while
+``clk`` is high.
+
 .. list-table::
    :header-rows: 1
    :widths: 12 88
@@ -543,7 +550,11 @@ The reference model is a SystemVerilog package of functions
 bit. The testbench ``wkv_engine_tb`` drives the ports as the interface
 specification states and compares every output beat and register read with
 the model, so every run is self-checking with no vector files. The macro
-models drive X on a read output after any cycle that is not a read.
+models drive X on a read output after any cycle that is not a read. They
+also count every clock edge at which a port is enabled while ``scan_en``
+is high, and the ``scan`` run fails unless that count is zero. A model sees
+only its own pins, so the testbench copies ``scan_en`` into a package that
+the models read (``wkv_macro_pkg``).
 
 .. list-table::
    :header-rows: 1
@@ -582,6 +593,10 @@ models drive X on a read output after any cycle that is not a read.
      - state carried over several tokens and layers, and a directed pair
        of token-layers on sparse weights (mix-factor decoding cases and
        rounding boundaries of the v-phase products)
+   * - ``scan``
+     - 64 shift edges with the engine idle, ``scan_group`` checked at every
+       edge and no memory enabled, then both resets and a token-layer that
+       continues the sequence from the state memories
 
 ``signoff`` runs these on the RTL and on both netlists, measures coverage
 and mutants, and makes the equivalence, crossing, timing, layout and deck
@@ -590,3 +605,9 @@ simulation through every chain, a four-state simulation in which no control
 output is unknown after reset, and the targets of the floorplan, clock tree,
 threshold-voltage mix, hold buffers and scaled IR drop. The block is flat,
 so no timing across a hierarchy is needed.
+
+No run checks the clock-gate rule above. A gate with its clock pin inverted
+would pulse in the low phase of ``clk``, and a lane's result register would
+still take the same value there, since its inputs change only at rising
+edges. Only a check at the gate's own pins would see it, and ``signoff``
+does not accept a testbench that reaches inside the design.

@@ -46,7 +46,7 @@ macros=$(jq -r '.macros[] | "tb/models/" + . + ".sv"' design.json)
 
 # Build
 if ! iverilog -g2012 -s scan_shift_tb -o "$out/scan_shift.vvp" \
-    tests/scan_shift_tb.sv "$out/netlist.v" $macros \
+    tb/models/wkv_macro_pkg.sv tests/scan_shift_tb.sv "$out/netlist.v" $macros \
     "$models"/*.v "$kit"/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_TT_201020.v "$kit/empty.v" \
     > "$out/iverilog.log" 2>&1; then
   grep -v -i "sorry\|specify" "$out/iverilog.log" | head -40
@@ -57,7 +57,7 @@ fi
 plusargs=$(awk '{ printf "+chain%d=%d,%d ", $1, $2, $3 }' "$out/chains.txt")
 status=0
 timeout 900 vvp -n "$out/scan_shift.vvp" $plusargs > "$out/scan_shift.log" 2>&1 || status=$?
-grep -E "^(chain|scan_group|SCAN)" "$out/scan_shift.log" || true
+grep -E "^(chain|scan_group|memories|SCAN)" "$out/scan_shift.log" || true
 
 if [ "$status" -eq 0 ] && grep -qx "SCAN FAIL" "$out/scan_shift.log"; then
   exit 1

@@ -7,7 +7,7 @@ out=build/xcheck
 mkdir -p "$out"
 
 rtl=$(jq -r '.files[]' design.json)
-models=$(jq -r '.macros[] | "tb/models/" + . + ".sv"' design.json)
+models="tb/models/wkv_macro_pkg.sv $(jq -r '.macros[] | "tb/models/" + . + ".sv"' design.json)"
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 # The kit's cell models carry specify paths that Icarus reports as unsupported

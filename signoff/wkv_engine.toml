@@ -59,22 +59,23 @@ name = ["scan_group*"]
 modes = ["shift"]
 output_ns = [0.0, 1.0]
 
-# kit macros with the project's own simulation models
+# kit macros with the project's own simulation models; the package holds
+# the shift state that the bench sets and the models count into
 [[macro]]
 name = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.sv"]
+model = ["tb/models/wkv_macro_pkg.sv", "tb/models/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeram7_64x256"
-model = ["tb/models/fakeram7_64x256.sv"]
+model = ["tb/models/wkv_macro_pkg.sv", "tb/models/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "fakeregfile_128x64"
-model = ["tb/models/fakeregfile_128x64.sv"]
+model = ["tb/models/wkv_macro_pkg.sv", "tb/models/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "fakeregfile_64x64"
-model = ["tb/models/fakeregfile_64x64.sv"]
+model = ["tb/models/wkv_macro_pkg.sv", "tb/models/fakeregfile_64x64.sv"]
 
 # scan is stitched after placement
 [[inserted]]

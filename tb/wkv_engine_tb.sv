@@ -320,6 +320,10 @@ module wkv_engine_tb;
     end
   endtask
 
+  // The memory models count enabled edges while this is high
+  always @(scan_en)
+    wkv_macro_pkg::scan_enabled = scan_en;
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (cycle > max_cycles)
@@ -1676,6 +1680,8 @@ module wkv_engine_tb;
     stop_clock();
     scan_en = 1'b0;
     scan_in = '0;
+    if (wkv_macro_pkg::shift_accesses != 0)
+      fail($sformatf("%0d enabled memory clock edges while scan_en was high", wkv_macro_pkg::shift_accesses));
     #(clk_period_ps * 1ps);
     clk_stopped = 1'b0;
 

@@ -1,6 +1,7 @@
 `timescale 1ns/1ps
 // Scan shift of the stitched netlist through all 16 chains
 module scan_shift_tb;
+  import wkv_macro_pkg::scan_enabled;
 
   localparam int PATTERN = 200;
   localparam int MAX_LENGTH = 2048;
@@ -119,6 +120,7 @@ module scan_shift_tb;
       #1.25 clk = 1'b0;
     end
     #5 scan_en = 1'b1;
+    scan_enabled = 1'b1;
     #5;
 
     // Shift
@@ -126,6 +128,7 @@ module scan_shift_tb;
       group_edge(edge_count % 4);
     end
     #5 scan_en = 1'b0;
+    scan_enabled = 1'b0;
 
     // Compare
     // Bit i of the pattern leaves after the chain's group edge i + length,
@@ -165,6 +168,8 @@ module scan_shift_tb;
     if (group_errors != 0) begin
       $display("scan_group differed from the rotation before %0d edges", group_errors);
     end
+    $display("memories: %0d enabled clock edges while scan_en was high", wkv_macro_pkg::shift_accesses);
+    if (wkv_macro_pkg::shift_accesses != 0) failures++;
     if (failures == 0) $display("SCAN PASS");
     else $display("SCAN FAIL");
     $finish;

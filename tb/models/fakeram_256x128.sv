@@ -30,4 +30,12 @@ module fakeram_256x128 (
     end
   end
 
+  // Shift
+  // Every enable must be low while scan_en is high. The testbench fails a
+  // run in which any enabled edge is counted.
+  import wkv_macro_pkg::count_shift_access;
+
+  always @(posedge clk)
+    count_shift_access(ce_in);
+
 endmodule

@@ -38,4 +38,15 @@ module fakeregfile_128x64 (
     end
   end
 
+  // Shift
+  // Every enable must be low while scan_en is high. The testbench fails a
+  // run in which any enabled edge is counted.
+  import wkv_macro_pkg::count_shift_access;
+
+  always @(posedge rclk)
+    count_shift_access(ren_in);
+
+  always @(posedge wclk)
+    count_shift_access(wen_in);
+
 endmodule
