@@ -8,7 +8,7 @@ done in a clone of commit 0a2cd48, with the synthesis, scan and placement
 databases of that commit's build, on 4 threads. No limit was changed. A
 check counts as failing when it exits non-zero and prints the fault.
 
-The faults are made by the generators in ``tests/faults/``. The patches
+The faults are made by the generators in ``tests/cases/``. The patches
 are for ``patch -p1``, and the Tcl scripts read ``FAULT_DB`` and write
 ``FAULT_OUT``. Each file's first line says that it is a deliberate test
 bug and for which check. The bad copies went to a scratch folder outside
@@ -96,6 +96,47 @@ in the pending list. Run 7 ended the same way, so its record
 (run7_release.rst, "signoff on run 7") shows the miss but not a failing
 check. While that row stands, a drop over the limit fails only signoff's
 own ``ir`` check, not this script.
+
+Checks added for release 1.0.1
+------------------------------
+
+The memory models count every clock edge at which a port is enabled while
+``scan_en`` is high, and two checks read that count: the testbench's run
+``test=scan`` and the scan shift simulation. Both were run on a bad input
+and on the good one, with the testbench, models and scripts of the release
+commit, on the final database of run 10 for the scan shift.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 17 13 22 22 15
+
+   * - Check
+     - Bad input
+     - Generator
+     - Command
+     - Printed on the bad input
+     - Good input
+   * - testbench, ``test=scan``
+     - RTL with the parameter memories' read enable tied high
+     - ``bench_param_read_in_shift.patch``
+     - patch applied in a copy of the checkout, then ``signoff run
+       signoff/wkv_engine.toml --only bench`` there: 14 of 15 items
+     - ``fail run/test=scan: BENCH FAIL, after: cycle 14520: 32 enabled
+       memory clock edges while scan_en was high``
+     - the release RTL: 15 of 15 items, all eleven runs ``BENCH PASS``
+   * - scan shift (``scripts/scan_shift.sh``)
+     - ``final.odb`` with one parameter memory's ``ren_in`` moved to a
+       tie-high cell
+     - ``scan_shift_param_read_tied.tcl``
+     - ``bash scripts/scan_shift.sh $scratch/final_read_tied.odb``: exit 1
+     - ``memories: 835 enabled clock edges while scan_en was high`` and
+       ``SCAN FAIL``, with all 16 chains shifting correctly
+     - ``build/flow/final.odb``: ``memories: 0 enabled clock edges while
+       scan_en was high``, ``SCAN PASS``
+
+The signoff mutant that the first check was written for (the read enable
+stuck at 1 at the parameter memory's ``ren_in``) is caught by the same run,
+in the ``mutants`` check of ``run11_release.rst``.
 
 Shown by earlier records
 ------------------------
