@@ -340,14 +340,54 @@ block with its bump lattice on these x positions. The IR analysis feeds each
 rail at these bumps, along each bump's 16 um pad, and the block's drop
 figures hold only for this placement in y as well.
 
-.. table:: Power of the two workloads in run 9 (run record "Run 9: timing and IR as the top level reads them", section "Static IR drop")
+.. table:: Power of the two workloads, run 10 (identical to run 9), signoff's power check at the typical corner, 0.7 V
 
-   =====================================================  =============
-   Workload                                               Power
-   =====================================================  =============
-   functional, sustained projection (``test=workload``)   82.3 mW
-   shift, all 16 chains, all macros idle                  13.1 mW
-   =====================================================  =============
+   =========================================================  ===============  =====================  ================  =====================
+   Workload                                                   Standard cells   Kit models' macros     Specification's   Total
+                                                                                                      SRAM figures
+   =========================================================  ===============  =====================  ================  =====================
+   functional, sustained projection (``test=workload``)       24.21 mW         40.68 mW               17.40 mW          82.28 mW (sign-off)
+   at the specification's SRAM figures                        24.21 mW                                17.40 mW          41.61 mW
+   shift, all 16 chains, all macros idle                      6.46 mW          5.99 mW                0.65 mW           13.10 mW (sign-off)
+   at the specification's SRAM figures                        6.46 mW                                 0.65 mW           7.11 mW
+   =========================================================  ===============  =====================  ================  =====================
+
+There are two power figures for each workload, and they serve different
+ends. ``signoff`` adds the specification's SRAM figures (1.5 mW for each
+256x128 or 64x256 macro and 0.8 mW for each 1R1W at full access, 0.05 mW
+idle) to the power that the kit's macro models already give. The sign-off
+figure counts both, and the IR drop below rests on it, so the drop is
+pessimistic. The figure at the specification's SRAM figures replaces the
+kit models' macro power by the specification's alone and is the one to
+budget the chip with. For 32 engines in the sustained workload that is
+about 1.33 W, against 2.63 W from the sign-off figure.
+
+The split comes from signoff's per-instance power report of the release
+run (``power/instances.tsv`` in its output folder). Its 13 macro rows hold
+the kit models' internal and leakage power. Everything else in it is
+standard cells, fill and taps. The specification's figures are added on
+top by the configuration (``signoff/wkv_engine.func.toml`` and
+``signoff/wkv_engine.shift.toml``).
+
+The kit models give each register file (the two parameter memories and the
+results memory) 4.84 mW of internal power and 0.13 mW of leakage in the
+functional workload, 6 times the specification's 0.8 mW, and each 256x128
+or 64x256 macro 2.42 mW and 0.13 mW against 1.5 mW. In the sign-off count a
+register file therefore draws 5.77 mW, more than a 256x128 macro (4.05 mW)
+on a fifth of its area. This is why the worst drop of both rails lies at the
+parameter memories in the south-east: 11.91 mV on VSS and 9.70 mV on VDD at
+their supply nodes, and 9.07 mV and 7.76 mV at the results memory, where
+the ten larger macros see 2.3 to 4.2 mV. More than 20 um from the register
+files the worst drop is 7.87 mV on VSS (1.12%) and 5.03 mV on VDD (0.72%),
+at standard cells. About 4 mV on VSS and 4.7 mV on VDD of the worst drop,
+0.6 to 0.7 points of the 1.70% and 1.39%, is therefore the register files'
+own hot spot, and 86% of their current comes from the kit models. Static
+drop is linear in current, so at the specification's 0.8 mW the hot spot
+would shrink to about a seventh, and the block's worst drop would be set by
+the standard cells, at most about 1.1% on VSS and 0.7% on VDD, since the
+other macros' currents would fall as well. That last figure is scaled from the
+sign-off solution, not solved, because the sign-off command always counts
+the kit models' macro power.
 
 The specification allows a static drop of 3% of the supply on each rail at
 1.25 times the heavier workload, which is the functional one (section "Power
@@ -392,11 +432,11 @@ Every macro has a typical timing view only (clock to output 218 ps, setup
 and hold 50 ps), which is read at both SS and FF with a 10% derate. The
 figures that rest on it (paths into and out of the macros, the macros' clock
 offsets and hold repair) are estimates. No port path passes a macro, and the
-port timing of the models does not rest on it. The SRAM power is the
-specification's figures (1.5 mW for each 256x128 or 64x256 macro and 0.8 mW
-for each 1R1W at full access, 0.05 mW idle), added to the macro power that
-the kit's models give, so the power and IR figures are pessimistic
-estimates. The bump positions assume the chip's bump grid as the
+port timing of the models does not rest on it. The sign-off SRAM power is the
+specification's figures added to the macro power that the kit's models
+give, so the sign-off power and IR figures are pessimistic estimates. The
+power at the specification's SRAM figures alone is given in section
+"Power". The bump positions assume the chip's bump grid as the
 specification gives it, a 50 um pitch over the block. The arrangement of the
 two rails on it is the block's choice and has to be agreed with the chip's
 bump map.

@@ -200,3 +200,67 @@ scales the lighter mode by the ratio of the powers too), which leaves
 power besides the specification's memory figures, so they are
 pessimistic estimates. The maps are 2.5 um tiles, red at 2.4% of the
 supply.
+
+Power
+-----
+
+Signoff's ``power`` check at the typical corner (0.7 V), from the release
+run 10 (its databases are run 9's), split by its per-instance report
+(``power/instances.tsv``): the 13 macro rows hold the kit models' power and
+the rest is standard cells. The configuration adds the specification's SRAM
+figures to each macro on top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Standard cells
+     - Kit models' macros
+     - Specification's SRAM figures
+     - Sign-off figure (IR rests on it)
+     - At the specification's SRAM figures
+   * - functional
+     - 24.21 mW
+     - 40.68 mW
+     - 17.40 mW
+     - 82.28 mW
+     - 41.61 mW
+   * - shift
+     - 6.46 mW
+     - 5.99 mW
+     - 0.65 mW
+     - 13.10 mW
+     - 7.11 mW
+
+The chip budgets with the last column (about 1.33 W for 32 engines in the
+sustained workload). The kit models give each register file 4.84 mW of
+internal power and 0.13 mW of leakage, against the specification's 0.8 mW,
+so in the sign-off count a register file draws 5.77 mW on a fifth of a
+256x128 macro's area. From the ``ir`` check's pin voltages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - VSS drop
+     - VDD drop
+   * - parameter memories' supply nodes
+     - 11.91 and 8.55 mV
+     - 9.70 and 8.29 mV
+   * - results memory's supply node
+     - 9.07 mV
+     - 7.76 mV
+   * - the other ten macros' nodes
+     - 2.25 to 4.02 mV
+     - 2.39 to 4.20 mV
+   * - worst node more than 20 um from a register file
+     - 7.87 mV (1.12%)
+     - 5.03 mV (0.72%)
+
+About 4 mV on VSS and 4.7 mV on VDD of the worst drop is the register
+files' own hot spot, and 86% of their current is the kit models'. At the
+specification's 0.8 mW that part would fall to about a seventh, by the
+linearity of static drop, leaving the worst drop to the standard cells at
+no more than about 1.1% on VSS. This is scaled from the sign-off solution,
+not solved, because the sign-off command always counts the kit models'
+macro power.

@@ -47,6 +47,26 @@ run 9's (commit af46d1d, `runs/run9_release.rst`), and its `signoff
 | DRC, LVS | no class of error beyond a stock block's | 0 violations (65,254 markers in 17 rules that stock blocks break; the deck samples 107 of 532 windows), LVS passed | signoff drc and lvs, run 10 final | met |
 | size | about 51,000 placed cells | 74,008 placed cells, 62,495 in signoff's count of the netlist | run 10 final | 45% over the placed estimate |
 
+## Power
+
+Signoff's power check at the typical corner (0.7 V), run 10. The IR drop
+is signed off on the first figure, which counts the specification's SRAM
+figures on top of the power that the kit's macro models give. The chip
+budget should use the second, which takes the standard cells and the
+specification's SRAM figures alone (`doc/integration.rst`, section
+"Power").
+
+| Workload | Sign-off figure | At the specification's SRAM figures | Standard cells | Kit models' macros | Specification's SRAM figures |
+|---|---|---|---|---|---|
+| functional, sustained projection | 82.28 mW | 41.61 mW | 24.21 mW | 40.68 mW | 17.40 mW |
+| shift, half the scan flops toggling | 13.10 mW | 7.11 mW | 6.46 mW | 5.99 mW | 0.65 mW |
+
+The kit models give each register file 4.84 mW against the
+specification's 0.8 mW, so the worst drop of both rails sits at the
+parameter memories. About 4 mV of the 11.9 mV VSS drop there is their own
+hot spot, which would shrink to about a seventh at the specification's
+figure (`runs/handoff_run9.rst`, section "Power").
+
 ## Hand-off views
 
 `make views` writes them from the final database into `build/flow/views`,
@@ -73,7 +93,7 @@ register port, power and what is an estimate.
 What is closed, from run 10 and its `signoff --release` run: the
 specification (`doc/`), the bit-exact reference model, the RTL at
 LANES = 8 (frozen at 29c5054), the self-checking testbench, coverage,
-mutants, equivalence (with the 16 registers that synthesis removes as
+mutants (one survivor, listed below), equivalence (with the 16 registers that synthesis removes as
 constants listed; 563 of 30,917 compare points rest on random runs, with
 no difference), LVS, DRC, crossings (with `scan_en` listed as a static
 input), setup and hold in both modes at every corner (setup +32.6 ps at
@@ -104,6 +124,11 @@ sign-off check or a target of the specification:
   change costs a whole-block route again (55 minutes for 60 nets), because
   the router has no incremental mode;
 - 74,008 placed cells against the 51,000 estimate;
+- one surviving mutant, a lane result gate's clock pin inverted. The gate
+  then pulses in the low phase of `clk`, and the result register takes
+  the same value there, so nothing at the ports changes. Only a check at
+  the gate's own pins would see it, and `signoff` rejects a testbench that
+  binds a checker inside the design (`runs/run11_release.rst`);
 - the resets and `scan_en` keep `write_timing_model`'s nominal arcs in the
   models, because the block bounds them by a maximum delay that a model
   cannot carry (`doc/integration.rst`, section "Timing models").
@@ -117,7 +142,7 @@ The block is flat, so no flat-timing check across a hierarchy applies.
 | `doc/` | specification (`plan.rst`, `interface.rst`, `arithmetic.rst`), the review table (`design_review.rst`) and the integration notes (`integration.rst`) |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | testbench `wkv_engine_tb`, reference model `wkv_model_pkg`, macro models |
-| `tests/` | the four-state reset check's and scan shift's benches, and `faults/`, the deliberately broken inputs that the own checks were seen to fail on |
+| `tests/` | the four-state reset check's and scan shift's benches, and `cases/`, the deliberately broken inputs that the own checks were seen to fail on |
 | `constraints/` | `func.sdc` and `shift.sdc` for sign-off, `flow.sdc` for the flow |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the hand-off views |
 | `scripts/` | the project's own checks and the run records' maps |
