@@ -138,6 +138,20 @@ The signoff mutant that the first check was written for (the read enable
 stuck at 1 at the parameter memory's ``ren_in``) is caught by the same run,
 in the ``mutants`` check of ``run11_release.rst``.
 
+Planted by signoff
+------------------
+
+Since release 1.0.1 the sign-off configuration lists six of these cases as
+``[[fault]]`` entries, so that every full ``signoff`` run plants each one in
+a copy of the project and its build and requires the check to fail on it:
+the testbench patch (caught by ``bench:run/test=scan``), the tied read
+enable (``SCAN FAIL``), the four-state reset patch (``XCHECK FAIL``), both
+floorplan faults (``check_floorplan: FAILED``) and the flow SDC patch
+(``missing set_input_delay. wgt_tlast``). A trial with ``signoff run
+--only faults`` on run 10's databases passed all six in 250 s. The scaled
+IR case is not listed, because it needs the ``report.json`` of the same
+signoff run, which does not exist yet when the faults are planted.
+
 Shown by earlier records
 ------------------------
 

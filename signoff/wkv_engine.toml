@@ -146,3 +146,40 @@ mode = "$power_mode"
 workload = "$power_workload"
 from_ns = "$power_from"
 to_ns = "$power_to"
+
+# Deliberate test bugs of tests/cases, each planted in a copy of the project
+[[fault]]
+patch = "tests/cases/bench_param_read_in_shift.patch"
+fails = "bench:run/test=scan"
+
+[[fault]]
+name = "param_read_tied"
+needs = ["build/flow/final.odb"]
+build = "FAULT_DB=build/flow/final.odb FAULT_OUT=build/flow/final.odb openroad -exit -no_init tests/cases/scan_shift_param_read_tied.tcl"
+command = "bash scripts/scan_shift.sh build/flow/final.odb"
+says = "SCAN FAIL"
+
+[[fault]]
+patch = "tests/cases/xcheck_out_valid_reset.patch"
+command = "bash scripts/xcheck.sh"
+says = "XCHECK FAIL"
+
+[[fault]]
+name = "floorplan_macro_r90"
+needs = ["build/flow/5_scan.odb"]
+build = "FAULT_DB=build/flow/5_scan.odb FAULT_OUT=build/flow/5_scan.odb openroad -exit -no_init tests/cases/floorplan_macro_r90.tcl"
+command = "CHECK_DB=build/flow/5_scan.odb openroad -exit -no_init scripts/check_floorplan.tcl"
+says = "check_floorplan: FAILED"
+
+[[fault]]
+name = "floorplan_pin_north"
+needs = ["build/flow/5_scan.odb"]
+build = "FAULT_DB=build/flow/5_scan.odb FAULT_OUT=build/flow/5_scan.odb openroad -exit -no_init tests/cases/floorplan_pin_north.tcl"
+command = "CHECK_DB=build/flow/5_scan.odb openroad -exit -no_init scripts/check_floorplan.tcl"
+says = "check_floorplan: FAILED"
+
+[[fault]]
+patch = "tests/cases/flow_sdc_no_tlast_delay.patch"
+needs = ["build/flow/5_scan.odb"]
+command = "CHECK_DB=build/flow/5_scan.odb CHECK_SDC=constraints/flow.sdc CHECK_SCAN_ENABLE=X openroad -exit -no_init scripts/check_flow.tcl"
+says = "missing set_input_delay. wgt_tlast"
