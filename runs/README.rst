@@ -199,6 +199,15 @@ changing. The records below give the causes and fixes.
      - 0 (routing)
      - 0
      - 10,024 cells, 52.1% utilization
+   * - 11
+     - clean clone of 48e6243 (release 1.0.1, flow of release 1.0)
+     - GDS, views, ``signoff --release``
+     - +32.6 (registers, signoff)
+     - 0
+     - +6.7 (FF, both modes, signoff)
+     - 0 (routing)
+     - 0
+     - 10,024 cells, 52.1% utilization
 
 Overflow is the global placer's final density overflow (0.0995 in run 5,
 where global placement ended at +21 ps), or the global router's where the
@@ -239,3 +248,6 @@ Records:
   causes of their difference and the fix
 - run10_release.rst: the release run, ``make signoff`` with the release
   bars from a clean clone, with databases equal to run 9's
+- run11_release.rst: release 1.0.1, the same layout rebuilt from a clean
+  clone, the mutants that the new memory checks catch and the one they
+  cannot, the power split and the six faults that signoff plants

@@ -148,7 +148,8 @@ the testbench patch (caught by ``bench:run/test=scan``), the tied read
 enable (``SCAN FAIL``), the four-state reset patch (``XCHECK FAIL``), both
 floorplan faults (``check_floorplan: FAILED``) and the flow SDC patch
 (``missing set_input_delay. wgt_tlast``). A trial with ``signoff run
---only faults`` on run 10's databases passed all six in 250 s. The scaled
+--only faults`` on run 10's databases passed all six in 250 s, and the
+release run 11 passed them again (run11_release.rst, "Sign-off"). The scaled
 IR case is not listed, because it needs the ``report.json`` of the same
 signoff run, which does not exist yet when the faults are planted.
 

@@ -208,7 +208,7 @@ Signoff's ``power`` check at the typical corner (0.7 V), from the release
 run 10 (its databases are run 9's), split by its per-instance report
 (``power/instances.tsv``): the 13 macro rows hold the kit models' power and
 the rest is standard cells. The configuration adds the specification's SRAM
-figures to each macro on top.
+figures to each macro on top. The release run 11 gave the same split.
 
 .. list-table::
    :header-rows: 1
