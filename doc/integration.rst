@@ -7,9 +7,10 @@ weight stream from the shared buffer on the south edge, and sends its results
 east. The register port, the resets, the clock and the scan pins sit on the
 north edge. These notes give what the chip team needs to place, connect,
 clock and power it from the hand-off views, which ``make views`` writes to
-``build/flow/views``. The figures come from run 9. The release run, run 10,
-built the same databases bit for bit and its views passed the same checks
-(run record "Run 10: the release run").
+``build/flow/views``. The figures come from run 9. The release runs of
+releases 1.0 and 1.0.1, runs 10 and 11, built the same layout, and their
+views passed the same checks with the same figures (run records "Run 10:
+the release run" and "Run 11: release 1.0.1").
 
 ==================================================  ============================================
 View                                                Content
@@ -340,7 +341,7 @@ block with its bump lattice on these x positions. The IR analysis feeds each
 rail at these bumps, along each bump's 16 um pad, and the block's drop
 figures hold only for this placement in y as well.
 
-.. table:: Power of the two workloads, run 10 (identical to run 9), signoff's power check at the typical corner, 0.7 V
+.. table:: Power of the two workloads, runs 10 and 11 (the layout of run 9), signoff's power check at the typical corner, 0.7 V
 
    =========================================================  ===============  =====================  ================  =====================
    Workload                                                   Standard cells   Kit models' macros     Specification's   Total

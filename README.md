@@ -9,47 +9,58 @@ the WKV recurrence with all 24 layers' state in its own memories, and sends
 the receptance-gated results out in BF16. It is one flat block in ASAP7 at
 900 MHz with 13 SRAM macros and staggered-shift scan.
 
-![Routed wkv_engine, runs 9 and 10](runs/final.png)
+![Routed wkv_engine, runs 9 to 11](runs/final.png)
 
-**Release 1.0** is commit 14f1615, and the design is **signed off**.
-Run 10 is the release run: `make signoff SIGNOFF_FLAGS=--release` from a
-clean clone beside the project, with the flow of commit b52aaf6 built to
-GDS and the views and checks run at 14f1615. It ended SIGNOFF PASS with
-the release bars, 29 checks passed and nothing open, and every one of the
-project's own checks passed (`runs/run10_release.rst`). Run 10's databases
-are bit for bit those of run 9 (commit af46d1d, the same flow), so the
-figures below and the records of run 9 hold for both. Later commits add
-only the records of the release.
+**Release 1.0.1** is commit 48e6243, and the design is **signed off**.
+Run 11 is its release run: `make signoff SIGNOFF_FLAGS=--release` in a
+clean clone of 48e6243 beside the project, with an empty build folder, on
+8 threads. It ended SIGNOFF PASS with the release bars, 30 checks passed
+and nothing open, and every one of the project's own checks passed
+(`runs/run11_release.rst`). Later commits add only the records of the
+release.
+
+Release 1.0.1 changes no design input. Its RTL, constraints and flow are
+those of release 1.0 (commit 14f1615, run 10), and run 11 rebuilt release
+1.0's layout: every stage figure and every signoff figure came out equal to
+run 10's. What it adds is in the testbench, the checks and the documents.
+The memory models count every enabled clock edge while `scan_en` is high,
+and the testbench's `scan` run and the scan shift simulation fail on any,
+which catches one more mutant (29 of 30). Signoff now plants six
+deliberately broken inputs from `tests/cases/` in every full run and
+requires each check to fail on its own. The power is also given at the
+specification's SRAM figures, which is the figure to budget the chip with
+(section "Power" below). Release 1.0 stays buildable from its commit.
 
 ## Targets and results
 
-Figures from run 10 (`runs/run10_release.rst`), whose databases equal
-run 9's (commit af46d1d, `runs/run9_release.rst`), and its `signoff
---release` run at commit 14f1615.
+Figures from run 11 (`runs/run11_release.rst`) and its `signoff
+--release` run at commit 48e6243. They equal those of release 1.0's run 10
+and of run 9 (commit af46d1d, `runs/run9_release.rst`), whose records
+give the layout, timing and IR in detail.
 
 | Target | Specification | Measured | Where | Status |
 |---|---|---|---|---|
-| token-layer, weight stream never stalling | at most 14,400 cycles | 14,370 | signoff goals (bench `test=workload`), run 10 | met |
-| tail, last weight beat to last output beat | at most 40 cycles | 29 | signoff goals (bench `test=workload`), run 10 | met |
-| core clock at SS, 0.63 V, 100 C | 1,111 ps | +32.6 ps on every register path, the 1 ns bound of `scan_en` met by 240 ps | signoff slack, run 10 final | met |
-| hold at FF (and SS), both modes | no violation | +6.7 ps at FF in func and shift, +17.9 ps at SS | signoff slack, run 10 final | met |
-| slew, capacitance | at most 320 ps | 304.6 ps worst at SS (a scan enable), 0 pins over | signoff electrical, run 10 final | met |
-| clock insertion, both modes | at most 350 ps | 292.5 ps at SS, 170.9 ps at FF, in func and in shift | `scripts/clock_report.tcl`, run 10 final | met |
-| clock skew, both modes | at most 80 ps | 66.9 ps in func, 41.2 to 54.1 ps on the shift clocks at SS | `scripts/clock_report.tcl`, run 10 final | met |
-| macro clock ahead of its registers (plan) | 20 to 40 ps | 2 of 16 pins; the skew limit, which counts macro pins, keeps the rest within -38 to +20 ps | `scripts/clock_report.tcl`, run 10 final | not met, see `doc/plan.rst` |
-| SLVT share | at most 35% of cells | 1.2% (901 of 74,008) | `scripts/check_floorplan.tcl`, run 10 final | met |
-| hold buffers | under 10% of cell area | 5.39% (7,412 buffers) | `scripts/hold_buffers.tcl`, run 10 final | met |
-| outline | 1.5:1 at 52% utilization; die 49,600 to 51,000 um2, aspect 1.48 to 1.52 | die 274.37 x 183.60 um (50,375 um2, 1.494), core 272.2 x 181.4 um (1.500), 52.1% routed | `scripts/check_floorplan.tcl` and signoff goals, run 10 final | met |
-| pin sides, macro orientation | as specified | as specified | `scripts/check_floorplan.tcl`, `scripts/abstract_report.tcl`, run 10 | met |
-| scan | 16 chains in four groups | 16 chains (520 to 635 flops), all shift on the final netlist | `scripts/scan_shift.sh`, run 10 final | met |
-| signal layers | M1 to M7 | M2 to M7, 0 opens, shorts or violations | signoff routing, run 10 final | met |
-| static IR drop, both modes | at most 3% at 1.25 times the heavier workload | func 82.3 mW: VDD 1.39%, VSS 1.70%; shift 13.1 mW: 0.18%, 0.21%; scaled 2.13% | signoff ir, run 10 (shift workload in `make signoff`), `scripts/ir_scaled.tcl` | met |
-| DRC, LVS | no class of error beyond a stock block's | 0 violations (65,254 markers in 17 rules that stock blocks break; the deck samples 107 of 532 windows), LVS passed | signoff drc and lvs, run 10 final | met |
-| size | about 51,000 placed cells | 74,008 placed cells, 62,495 in signoff's count of the netlist | run 10 final | 45% over the placed estimate |
+| token-layer, weight stream never stalling | at most 14,400 cycles | 14,370 | signoff goals (bench `test=workload`), run 11 | met |
+| tail, last weight beat to last output beat | at most 40 cycles | 29 | signoff goals (bench `test=workload`), run 11 | met |
+| core clock at SS, 0.63 V, 100 C | 1,111 ps | +32.6 ps on every register path, the 1 ns bound of `scan_en` met by 240 ps | signoff slack, run 11 final | met |
+| hold at FF (and SS), both modes | no violation | +6.7 ps at FF in func and shift, +17.9 ps at SS | signoff slack, run 11 final | met |
+| slew, capacitance | at most 320 ps | 304.6 ps worst at SS (a scan enable), 0 pins over | signoff electrical, run 11 final | met |
+| clock insertion, both modes | at most 350 ps | 292.5 ps at SS, 170.9 ps at FF, in func and in shift | `scripts/clock_report.tcl`, run 11 final | met |
+| clock skew, both modes | at most 80 ps | 66.9 ps in func, 41.2 to 54.1 ps on the shift clocks at SS | `scripts/clock_report.tcl`, run 11 final | met |
+| macro clock ahead of its registers (plan) | 20 to 40 ps | 2 of 16 pins; the skew limit, which counts macro pins, keeps the rest within -38 to +20 ps | `scripts/clock_report.tcl`, run 11 final | not met, see `doc/plan.rst` |
+| SLVT share | at most 35% of cells | 1.2% (901 of 74,008) | `scripts/check_floorplan.tcl`, run 11 final | met |
+| hold buffers | under 10% of cell area | 5.39% (7,412 buffers) | `scripts/hold_buffers.tcl`, run 11 final | met |
+| outline | 1.5:1 at 52% utilization; die 49,600 to 51,000 um2, aspect 1.48 to 1.52 | die 274.37 x 183.60 um (50,375 um2, 1.494), core 272.2 x 181.4 um (1.500), 52.1% routed | `scripts/check_floorplan.tcl` and signoff goals, run 11 final | met |
+| pin sides, macro orientation | as specified | as specified | `scripts/check_floorplan.tcl`, `scripts/abstract_report.tcl`, run 11 | met |
+| scan | 16 chains in four groups | 16 chains (520 to 635 flops), all shift on the final netlist | `scripts/scan_shift.sh`, run 11 final | met |
+| signal layers | M1 to M7 | M2 to M7, 0 opens, shorts or violations | signoff routing, run 11 final | met |
+| static IR drop, both modes | at most 3% at 1.25 times the heavier workload | func 82.3 mW: VDD 1.39%, VSS 1.70%; shift 13.1 mW: 0.18%, 0.21%; scaled 2.13% | signoff ir, run 11 (shift workload in `make signoff`), `scripts/ir_scaled.tcl` | met |
+| DRC, LVS | no class of error beyond a stock block's | 0 violations (65,254 markers in 17 rules that stock blocks break; the deck samples 107 of 532 windows), LVS passed | signoff drc and lvs, run 11 final | met |
+| size | about 51,000 placed cells | 74,008 placed cells, 62,495 in signoff's count of the netlist | run 11 final | 45% over the placed estimate |
 
 ## Power
 
-Signoff's power check at the typical corner (0.7 V), run 10. The IR drop
+Signoff's power check at the typical corner (0.7 V), run 11 (equal to run 10). The IR drop
 is signed off on the first figure, which counts the specification's SRAM
 figures on top of the power that the kit's macro models give. The chip
 budget should use the second, which takes the standard cells and the
@@ -90,7 +101,7 @@ register port, power and what is an estimate.
 
 ## Closed and open
 
-What is closed, from run 10 and its `signoff --release` run: the
+What is closed, from run 11 and its `signoff --release` run: the
 specification (`doc/`), the bit-exact reference model, the RTL at
 LANES = 8 (frozen at 29c5054), the self-checking testbench, coverage,
 mutants (one survivor, listed below), equivalence (with the 16 registers that synthesis removes as
@@ -104,9 +115,11 @@ project's own checks on the final database: clock insertion and skew in
 both modes and corners, hold buffers (5.39%), SLVT share, floorplan and pin
 sides, the abstract's pins and supplies, the timing models against the
 block (within 2.0 ps at SS and 1.1 ps at FF, `runs/timing_model.rst`), the
-four-state reset check and the scan shift through all 16 chains. Each own
-check has been seen to fail on a bad input (`runs/check_faults.rst` and the
-records it names).
+four-state reset check and the scan shift through all 16 chains, which
+also finds no memory enabled in shift. Each own check has been seen to fail
+on a bad input (`runs/check_faults.rst` and the records it names), and
+every full `signoff` run plants six of those inputs again (run 11: 6 of 6
+failed as they must).
 
 What stays open, with nothing on the pending list, since none of it is a
 sign-off check or a target of the specification:
@@ -117,18 +130,23 @@ sign-off check or a target of the specification:
   arrive 40 to 50 ps before the latest sink. Hold at every macro input
   is met, with hold buffers at 5.39% (`doc/plan.rst`, section "Clocks,
   resets and modes");
-- detailed routing takes 79 minutes in run 10, with 13,902 violations
-  after the first pass (mostly end-of-line keep-outs on M2 in the densest
-  cell regions). The fix to try, cell padding in the north band, has not
-  been tried, because its trial needs a detailed route of its own. An ECO
-  change costs a whole-block route again (55 minutes for 60 nets), because
-  the router has no incremental mode;
+- detailed routing is 40% of the flow's time (29 minutes in run 11, 79 in
+  run 10 on a slower machine, with the same passes), with 13,902
+  violations after the first pass (mostly end-of-line keep-outs on M2 in
+  the densest cell regions). The fix to try, cell padding in the north
+  band, has not been tried, because it changes the layout and its trial
+  needs a detailed route of its own. An ECO change costs a whole-block
+  route again (21 minutes for 60 nets in run 11), because the router has
+  no incremental mode;
 - 74,008 placed cells against the 51,000 estimate;
 - one surviving mutant, a lane result gate's clock pin inverted. The gate
   then pulses in the low phase of `clk`, and the result register takes
   the same value there, so nothing at the ports changes. Only a check at
   the gate's own pins would see it, and `signoff` rejects a testbench that
-  binds a checker inside the design (`runs/run11_release.rst`);
+  binds a checker inside the design (`runs/run11_release.rst`). The fix is
+  an assertion in the clock-gate wrapper's RTL that the gated clock rises
+  only while `clk` is high, which waits for the next RTL change, because
+  any RTL change rebuilds the layout;
 - the resets and `scan_en` keep `write_timing_model`'s nominal arcs in the
   models, because the block bounds them by a maximum delay that a model
   cannot carry (`doc/integration.rst`, section "Timing models").
@@ -167,17 +185,17 @@ It runs `signoff` on the lock, design, bench, coverage and mutants, the
 four-state reset check, the flow through global placement and scan, the
 flow's constraint and floorplan checks, `signoff`'s early checks on the
 placed database in both modes, and the scan shift simulation on the
-stitched database. On the landing of commit 7e0bed8, CI passed in 1,154 s
-(19 minutes), within the 20 minutes that CI aims at. Most of it is
+stitched database. On the landing of commit 124e7c4, CI passed in 1,292 s
+(22 minutes), 92 s over the 20 minutes that CI aims at. Most of it is
 mutants, synthesis and global placement.
 
 `make place` builds the flow to detailed placement in `build/flow`, and
 `make signoff` rebuilds every result to GDS (the ECO stage included),
 writes and checks the hand-off views, and runs the project's checks and
 `signoff` in both power workloads; `SIGNOFF_FLAGS=--release` applies the
-release bars. Run 10 took 13 minutes to placement, 11 for the clock tree,
-19 for global routing and its repair, 79 for detailed routing, 4 for the
-ECO repair and 55 for its routing, 3 to the GDS, and 71 for the views, the
-own checks and `signoff` with the release bars, on 8 threads
-(`runs/run10_release.rst`). A stage is rebuilt when the
+release bars. Run 11 took 5 minutes to placement, 4 for the clock tree,
+10 for global routing and its repair, 29 for detailed routing, 2 for the
+ECO repair and 21 for its routing, 2 to the GDS, and 38 for the views, the
+own checks and `signoff` with the release bars, 111 minutes in all on 8
+threads (`runs/run11_release.rst`). Run 10, on a slower machine, took 255. A stage is rebuilt when the
 content of its scripts or inputs changes.
