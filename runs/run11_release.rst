@@ -70,17 +70,22 @@ edges, so it takes the same value, and the pass results are read out from
 the following cycle on, long before the next load. No port changes in any
 cycle, so no testbench that sees only the ports can catch it. The check
 that would, a rising edge of the gated clock only while ``clk`` is high,
-needs the gate's own pins. A checker bound to ``wkv_clock_gate`` was tried
-and refused by signoff's ``design`` check::
+needs the gate's own pins. A checker bound by module name (eight binds,
+the first to the gate cell) was tried, and signoff's ``design`` check
+refused it, so it was not kept::
 
     fail bench/inside: 8 places where the bench reaches inside the design: tb/wkv_pin_checks.svh:47 bind ICGx1_ASAP7_75t_R, ...
 
 The gate is a kit cell, whose simulation model signoff takes from the kit,
-so no project model can hold the check either. An assertion in the
-wrapper's RTL (signoff admits assertions in RTL) would catch it, but any
-RTL change reruns synthesis and every stage after it, and this release
-keeps release 1.0's layout. The mutant stays listed as a survivor in the
-README, with that assertion as the fix for the next RTL change.
+so no project model can hold the check either. Nor can an assertion in
+the wrapper's RTL. Signoff builds each mutant's testbench on
+``mutants/mutated.v``, which Yosys writes from the mutated design with
+``write_verilog`` and which holds no assertion, as the check's own
+description in ``signoff help function`` says (a mutant is drawn "in the
+RTL as Yosys reads it (without delays or assertions)"). Besides, any RTL
+change reruns synthesis and every stage after it, and this release keeps
+release 1.0's layout. The mutant stays listed as a survivor in the README.
+The mutants check passes with it, at 29 of 30 against a bar of 26.
 
 Stages
 ------

@@ -143,10 +143,11 @@ sign-off check or a target of the specification:
   then pulses in the low phase of `clk`, and the result register takes
   the same value there, so nothing at the ports changes. Only a check at
   the gate's own pins would see it, and `signoff` rejects a testbench that
-  binds a checker inside the design (`runs/run11_release.rst`). The fix is
-  an assertion in the clock-gate wrapper's RTL that the gated clock rises
-  only while `clk` is high, which waits for the next RTL change, because
-  any RTL change rebuilds the layout;
+  binds a checker inside the design. An assertion in the wrapper's RTL
+  would not serve either, because `signoff` simulates each mutant on a
+  netlist that Yosys writes from the RTL without its assertions
+  (`runs/run11_release.rst`). The mutants check passes with it (29 of 30,
+  against a bar of 26);
 - the resets and `scan_en` keep `write_timing_model`'s nominal arcs in the
   models, because the block bounds them by a maximum delay that a model
   cannot carry (`doc/integration.rst`, section "Timing models").
