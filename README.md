@@ -187,8 +187,10 @@ four-state reset check, the flow through global placement and scan, the
 flow's constraint and floorplan checks, `signoff`'s early checks on the
 placed database in both modes, and the scan shift simulation on the
 stitched database. On the landing of commit 124e7c4, CI passed in 1,292 s
-(22 minutes), 92 s over the 20 minutes that CI aims at. Most of it is
-mutants, synthesis and global placement.
+(22 minutes), 92 s over the 20 minutes that CI aims at. On the machine
+of run 11, `.ci/run` in a clean clone of commit 03b2867, with an empty
+home folder, passed in 562 s. Most of it is mutants, synthesis and global
+placement.
 
 `make place` builds the flow to detailed placement in `build/flow`, and
 `make signoff` rebuilds every result to GDS (the ECO stage included),
