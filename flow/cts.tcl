@@ -171,6 +171,161 @@ set y [expr {[[$block getCoreArea] yMax] / double($dbu) - 2.0}]
 insert_buffer -net clk -buffer_cell BUFx12f_ASAP7_75t_SL -location [list $x $y] \
   -buffer_name clkbuf_port -net_name clk_port
 
+# Gated branches
+# Below each unit gate the builder makes a tree of its own at about six
+# registers a buffer: in run 12, 1,141 buffers for the 6,779 gated
+# registers and 2.1 mW, 1.7 of it in the lanes, whose gates are open 85% of
+# the time. Where a gate's registers fit in at most twelve clusters, its
+# tree is replaced by one level. The registers are split by position into
+# clusters of at most 25 registers and 40 um, as the ungated leaves are,
+# and each cluster gets a BUFx8 at its centre, driven by the gate.
+proc cell_output {inst} {
+  set iterm [$inst getFirstOutput]
+  if {$iterm eq "NULL"} {
+    return NULL
+  }
+  $iterm getNet
+}
+proc register_clusters {iterms} {
+  set points {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend points [list $x $y $iterm]
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $iterms] <= 25 && max($width, $height) <= 40 * $::dbu} {
+    return [list $iterms]
+  }
+  set points [lsort -real -index [expr {$width >= $height ? 0 : 1}] $points]
+  set half [expr {[llength $points] / 2}]
+  concat [register_clusters [lmap point [lrange $points 0 $half-1] {lindex $point 2}]] \
+    [register_clusters [lmap point [lrange $points $half end] {lindex $point 2}]]
+}
+
+set rebuilt_gates 0
+set removed_buffers 0
+set leaf_count 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || $inst in $root_gates} {
+    continue
+  }
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set registers {}
+  set buffers {}
+  set open_nets [list $gated_net]
+  while {[llength $open_nets]} {
+    set net [lindex $open_nets 0]
+    set open_nets [lrange $open_nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[[$load getMaster] isSequential]} {
+        lappend registers $iterm
+      } else {
+        lappend buffers $load
+        set output [cell_output $load]
+        if {$output ne "NULL"} {
+          lappend open_nets $output
+        }
+      }
+    }
+  }
+  set clusters [register_clusters $registers]
+  if {[llength $clusters] > 12} {
+    continue
+  }
+  foreach iterm $registers {
+    $iterm disconnect
+  }
+  foreach buffer $buffers {
+    set output [cell_output $buffer]
+    odb::dbInst_destroy $buffer
+    if {$output ne "NULL"} {
+      odb::dbNet_destroy $output
+    }
+    incr removed_buffers
+  }
+  foreach cluster $clusters {
+    incr leaf_count
+    set leaf [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL] clkbuf_gated_$leaf_count]
+    set leaf_net [odb::dbNet_create $block clknet_gated_$leaf_count]
+    $leaf_net setSigType CLOCK
+    [$leaf findITerm A] connect $gated_net
+    [$leaf findITerm Y] connect $leaf_net
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $cluster {
+      $iterm connect $leaf_net
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    $leaf setLocation [expr {round($sum_x / [llength $cluster])}] [expr {round($sum_y / [llength $cluster])}]
+    $leaf setPlacementStatus PLACED
+  }
+  incr rebuilt_gates
+}
+puts "Gated branches: $rebuilt_gates gates rebuilt, $removed_buffers builder cells replaced by $leaf_count leaf buffers"
+
+# Registers on branch nets
+# The builder leaves a register that forms a cluster of its own on the
+# branch net above the leaves (run 12: u_reg_port.read_hold[11] at the end
+# of a 100 um branch, 88 ps of slew at the typical corner). Such a register
+# moves to the nearest leaf buffer of that branch.
+set moved_registers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set leaves {}
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {[string match BUF* [[$load getMaster] getName]]} {
+      set output [cell_output $load]
+      if {$output eq "NULL"} {
+        continue
+      }
+      foreach sink [$output getITerms] {
+        set master [[$sink getInst] getMaster]
+        if {[$sink isInputSignal] && [$master isSequential] && ![string match ICG* [$master getName]]} {
+          lappend leaves $load
+          break
+        }
+      }
+    } elseif {[[$load getMaster] isSequential] && ![string match ICG* [[$load getMaster] getName]]} {
+      lappend registers $iterm
+    }
+  }
+  if {[llength $leaves] < 2} {
+    continue
+  }
+  foreach iterm $registers {
+    lassign [$iterm getAvgXY] found x y
+    set nearest ""
+    foreach leaf $leaves {
+      lassign [$leaf getLocation] leaf_x leaf_y
+      set distance [expr {hypot($leaf_x - $x, $leaf_y - $y)}]
+      if {$nearest eq "" || $distance < $best} {
+        set nearest $leaf
+        set best $distance
+      }
+    }
+    $iterm disconnect
+    $iterm connect [[$nearest findITerm Y] getNet]
+    incr moved_registers
+  }
+}
+puts "Registers moved from branch nets to leaves: $moved_registers"
+
 # Macro clocks back on the tree, each behind its own buffer
 # A macro hangs on the net two buffers above one of the registers of its
 # own group that launch into its inputs: the one whose clock arrives

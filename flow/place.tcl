@@ -14,13 +14,22 @@ file mkdir $reports
 # BUFx24 at the middle of the twelve, on the port buffer's net. Each buffer
 # stands at the mean of its loads. Run 7's 12 x 8 leaves, about 120 enables
 # each, routed to 368 ps of slew at 30 of them (limit 320 ps).
-proc plant_tree {net columns rows cell prefix} {
+#
+# The leaves drive the scan flops' SE pins and nothing else. The sign-off
+# modes hold those pins by case analysis, and a load that shared their nets
+# (a clock gate's test enable, a root gate's enable, the core reset
+# synchronizer's clear) would be read as held too, so the crossings that
+# scan_en makes there would not be searched. Those loads hang on the branches.
+proc plant_tree {net columns rows cell prefix {loads {}}} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set tile_width [expr {double([$core dx]) / $columns}]
   set tile_height [expr {double([$core dy]) / $rows}]
+  if {![llength $loads]} {
+    set loads [$net getITerms]
+  }
   set tiles {}
-  foreach iterm [$net getITerms] {
+  foreach iterm $loads {
     if {[$iterm isOutputSignal]} {
       continue
     }
@@ -37,9 +46,11 @@ proc plant_tree {net columns rows cell prefix} {
   return $count
 }
 set scan_enable_nets {}
+set scan_enable_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     dict set scan_enable_nets [[[$inst findITerm SE] getNet] getName] 1
+    lappend scan_enable_pins [$inst findITerm SE]
   }
 }
 if {[dict size $scan_enable_nets] != 1} {
@@ -47,7 +58,7 @@ if {[dict size $scan_enable_nets] != 1} {
 }
 set scan_enable_net [[ord::get_db_block] findNet [lindex [dict keys $scan_enable_nets] 0]]
 puts "scan_en tree: [llength [$scan_enable_net getITerms]] pins on [$scan_enable_net getName]"
-puts "scan_en tree: [plant_tree $scan_enable_net 16 12 BUFx12f_ASAP7_75t_L scan_en_leaf] leaf buffers"
+puts "scan_en tree: [plant_tree $scan_enable_net 16 12 BUFx12f_ASAP7_75t_L scan_en_leaf $scan_enable_pins] leaf buffers"
 puts "scan_en tree: [plant_tree $scan_enable_net 4 3 BUFx16f_ASAP7_75t_L scan_en_branch] branch buffers"
 puts "scan_en tree: [plant_tree $scan_enable_net 1 1 BUFx24_ASAP7_75t_L scan_en_root] root buffer"
 

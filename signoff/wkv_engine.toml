@@ -108,9 +108,11 @@ reason = "the command is taken on the synchronized request and the read data on 
 registers = ["u_token_shift.inverse_mantissa[7]", "u_backend.u_recurrence.term_sum_3[0]", "u_backend.u_recurrence.term_sum_3[1]", "u_backend.u_recurrence.term_sum_3[2]", "u_backend.u_recurrence.gate_sum_6[3]", "u_backend.u_recurrence.gate_sum_6[4]", "u_backend.u_recurrence.e2v_sum_1[0]", "u_backend.u_recurrence.e2v_sum_1[1]", "u_backend.u_recurrence.e2v_sum_1[2]", "u_backend.u_recurrence.e2v_sum_1[3]", "u_backend.u_recurrence.e2v_sum_1[4]", "u_backend.u_recurrence.f2v_sum_1[0]", "u_backend.u_recurrence.f2v_sum_1[1]", "u_backend.u_recurrence.f2v_sum_1[2]", "u_backend.u_recurrence.f2v_sum_1[3]", "u_backend.u_recurrence.f2v_sum_1[4]", "u_backend.u_dequant.token_mantissa[7]", "u_backend.u_recurrence.u_recip.mantissa[15]", "u_backend.u_recurrence.u_exp.mantissa[15]"]
 reason = "synthesis removes these registers as constants (no partner in the netlist); they are not retimed"
 
-# scan_en reaches the rotation counter and the root gates' enables on clk.
-# The specification lets it change only while the engine is idle and the
-# test clock is stopped low, so no clock edge meets a change.
+# scan_en reaches the rotation counter, the root gates' enables, the unit
+# gates' test enables, the memories' enables and the core reset
+# synchronizer on clk. The specification lets it change only while the
+# engine is idle and the test clock is stopped low, so no clock edge meets
+# a change.
 [[crossing]]
 scheme = "static"
 from = ["scan_en"]
