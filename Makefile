@@ -86,7 +86,7 @@ $(FLOW)/8_eco.odb: $(FLOW)/8_route.odb $(FLOW)/8_eco.md5
 	$(OPENROAD) flow/eco.tcl > $(LOGS)/8_eco.log 2>&1 || (tail -20 $(LOGS)/8_eco.log; exit 1)
 	grep -E "^(ECO|Rotation)|^(worst slack|tns)" $(LOGS)/8_eco.log
 	if [ -f $(FLOW)/8_eco_repair.odb ]; then \
-	  $(OPENROAD) flow/eco_route.tcl > $(LOGS)/8_eco_route.log 2>&1 || (tail -20 $(LOGS)/8_eco_route.log; exit 1); \
+	  $(OPENROAD) flow/eco_route.tcl > $(LOGS)/8_eco_route.log 2>&1 || { tail -20 $(LOGS)/8_eco_route.log; exit 1; }; \
 	  grep -E "Number of violations|^(worst slack|tns)" $(LOGS)/8_eco_route.log; \
 	fi
 

@@ -66,6 +66,67 @@ foreach inst [$block getInsts] {
 # more delay cells go in front of them where they fell behind.
 delay_counter_clock clkdelay_counter_eco {}
 
+# Hold by threshold voltage
+# A hold miss is first mended on its own path: data cells with setup slack
+# to spare move to a slower threshold voltage (SLVT to LVT, LVT to RVT).
+# The flavours share one layout, so no wire changes. In run 14 the one
+# hold miss (-0.2 ps at SS, behind a scan input's port buffer) and one
+# endpoint inside the 2 ps margin took two hold buffers in the top row,
+# and the detailed route of that change stopped on DRT-1231 (a pin
+# without access point) after 32 minutes.
+proc slower_master {name} {
+  foreach {flavour slower} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+    if {[string match *$flavour $name]} {
+      return [string range $name 0 end-[string length $flavour]]$slower
+    }
+  }
+  return ""
+}
+
+set swapped {}
+for {set round 0} {$round < 4 && [worst_slack -min] < 2} {incr round} {
+  # A slack query of its own makes the found paths stale, so their pins
+  # are collected first.
+  set paths {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max 2 -group_path_count 100 -endpoint_path_count 1] {
+    lappend paths [lmap point [get_property $path_end points] {get_property $point pin}]
+  }
+  set swaps {}
+  foreach path $paths {
+    foreach pin $path {
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isSequential] || [string match ICG* [$master getName]] || [$inst getName] in $swapped} {
+        continue
+      }
+      set slower [slower_master [$master getName]]
+      if {$slower eq "" || [get_property $pin slack_max] < 50} {
+        continue
+      }
+      dict set swaps [$inst getName] [list $inst $slower]
+      break
+    }
+  }
+
+  if {![dict size $swaps]} {
+    break
+  }
+  dict for {name swap} $swaps {
+    lassign $swap inst slower
+    puts "ECO: $name [[$inst getMaster] getName] to $slower"
+    $inst swapMaster [[ord::get_db] findMaster $slower]
+    lappend swapped $name
+  }
+}
+puts "ECO: [llength $swapped] cells to a slower threshold voltage, hold [worst_slack -min], setup [worst_slack -max]"
+
 # Repair
 # Each repair runs only where the routed parasitics show its kind of miss:
 # repair_design for a pin over its slew or capacitance limit, setup repair
