@@ -651,8 +651,16 @@ Clock tree
 
 Each unit gate is moved to the centre of the registers that it clocks
 before the tree is built. The tree builder then gives every gated net a
-small tree of its own, so a gated register sees the clock through its gate
-and one to three buffers more than an ungated register of its group. In
+small tree of its own, at about six registers a buffer, so a gated
+register sees the clock through its gate and one to three buffers more
+than an ungated register of its group. Where a gate's registers fit in at
+most twelve clusters of at most 25 registers and 40 um, that tree is
+replaced by one level of BUFx8 leaf buffers, each at its cluster's centre
+and driven by the gate, as the ungated leaves are. In run 14 this held for 112 of
+the 117 unit gates. The other five (the token-shift datapath, the
+recurrence's k-phase compute stage and v-phase stage 2, and the weight
+buffer's two read-register gates) have more registers or a wider spread
+and keep the builder's tree. In
 the first trial of 1.1 the latest gated registers came about 180 ps after
 the ungated ones, and the skew window, which delays every early sink to
 within 70 ps of the latest, added about 3,000 delay cells and still left
@@ -750,10 +758,11 @@ against the target of 19.0 mW, a margin of about 1 mW for the gates, the
 tree below them and the error of the estimate.
 
 Run 12 measured 19.36 mW, 0.36 mW over the target. The flops saved
-4.27 mW, as estimated, but the clock tree saved nothing: the tree builder
-balances the deep gated branches with delay buffers and dummy loads that
-take about what the stopped leaves gave back (``runs/run12_gated.rst``,
-section "Power").
+4.27 mW, as estimated, but the clock tree saved nothing: the builder's
+trees below the gates held 1,141 buffers for 6,779 registers and took
+2.1 mW, 1.7 mW of it in the lanes, whose gates are open 85% of the time
+(``runs/run12_gated.rst``, section "Power"). With one leaf level below
+each gate the tree stage's estimate of the clock power falls by 1.2 mW.
 
 The plan's bound of 17.3 mW also counts the weight buffer's write slots
 (1,024 flops that load once in four cycles, about 1.2 mW by the same

@@ -326,6 +326,76 @@ foreach net [$block getNets] {
 }
 puts "Registers moved from branch nets to leaves: $moved_registers"
 
+# Wide leaves
+# Where a group has few ungated registers left, the builder can join
+# distant ones on one leaf (run 14: ten dequantizer and seven output
+# registers 117 um apart, with the buffer between them, 60.4 ps of slew at
+# the typical corner against 60). A leaf whose registers span more than
+# the builder's 50 um is split into clusters as the gated branches are.
+# The leaf buffer moves to the first cluster's centre, and each other
+# cluster gets a buffer of the same kind on the leaf buffer's input net.
+set split_leaves 0
+set added_leaves 0
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [cell_output $inst]
+  if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+    continue
+  }
+  set registers {}
+  set xs {}
+  set ys {}
+  foreach iterm [$output getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [$master isSequential] && ![string match ICG* [$master getName]]} {
+      lappend registers $iterm
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $registers] < 2} {
+    continue
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {max($width, $height) <= 50 * $dbu} {
+    continue
+  }
+  set input_net [[$inst findITerm A] getNet]
+  set clusters [register_clusters $registers]
+  for {set index 0} {$index < [llength $clusters]} {incr index} {
+    set cluster [lindex $clusters $index]
+    if {$index == 0} {
+      set leaf $inst
+    } else {
+      incr added_leaves
+      set leaf [odb::dbInst_create $block [$inst getMaster] clkbuf_split_$added_leaves]
+      set leaf_net [odb::dbNet_create $block clknet_split_$added_leaves]
+      $leaf_net setSigType CLOCK
+      [$leaf findITerm A] connect $input_net
+      [$leaf findITerm Y] connect $leaf_net
+      foreach iterm $cluster {
+        $iterm disconnect
+        $iterm connect $leaf_net
+      }
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $cluster {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    $leaf setLocation [expr {round($sum_x / [llength $cluster])}] [expr {round($sum_y / [llength $cluster])}]
+    $leaf setPlacementStatus PLACED
+  }
+  incr split_leaves
+}
+puts "Wide leaves split: $split_leaves, leaf buffers added: $added_leaves"
+
 # Macro clocks back on the tree, each behind its own buffer
 # A macro hangs on the net two buffers above one of the registers of its
 # own group that launch into its inputs: the one whose clock arrives
