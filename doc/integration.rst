@@ -363,21 +363,26 @@ kit models' macro power by the specification's alone and is the one to
 budget the chip with. For 32 engines in the sustained workload that is
 about 1.33 W, against 2.63 W from the sign-off figure.
 
-The gated design of release 1.1, not yet released, lowers the functional
-figures (run 12, commit 46c49ca, signoff's power check on its final
-database). Its shift workload was not measured, because the run fails on
-the netlist after the shift (``runs/run12_gated.rst``).
+Release 1.1, not yet released, gates the clocks of the registers that
+hold and lowers the standard cells' share. Its figures come from run 14
+(commit 65c51a3 with the ECO stage of de260e5, ``runs/run14_gated.rst``),
+the last full run of the gated design, beside release 1.0.1's run 11.
 
-.. table:: Functional workload, release 1.1 (run 12) beside release 1.0.1 (run 11)
+.. table:: Power of the two workloads, release 1.1 (run 14) beside release 1.0.1 (run 11)
 
-   =====================================  ===============  ===============  ===================  ================
-   Figure                                 Standard cells   Sign-off total   At the               Run
-                                                                            specification's
-                                                                            SRAM figures
-   =====================================  ===============  ===============  ===================  ================
-   release 1.0.1                          24.21 mW         82.28 mW         41.61 mW             11
-   release 1.1 (gated, not released)      19.36 mW         77.43 mW         36.76 mW             12
-   =====================================  ===============  ===============  ===================  ================
+   ====================================  ===============  ===============  ===================  ================
+   Workload, release                     Standard cells   Sign-off total   At the               Run
+                                                                           specification's
+                                                                           SRAM figures
+   ====================================  ===============  ===============  ===================  ================
+   functional, release 1.1               18.38 mW         76.45 mW         35.78 mW             14
+   functional, release 1.0.1             24.21 mW         82.28 mW         41.61 mW             11
+   shift, release 1.1                    6.59 mW          13.23 mW         7.24 mW              14
+   shift, release 1.0.1                  6.46 mW          13.10 mW         7.11 mW              11
+   ====================================  ===============  ===============  ===================  ================
+
+For 32 engines in the sustained workload, release 1.1 comes to about
+1.14 W at the specification's SRAM figures, against 1.33 W for 1.0.1.
 
 The split comes from signoff's per-instance power report of the release
 run (``power/instances.tsv`` in its output folder). Its 13 macro rows hold

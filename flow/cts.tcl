@@ -205,6 +205,18 @@ proc register_clusters {iterms} {
     [register_clusters [lmap point [lrange $points $half end] {lindex $point 2}]]
 }
 
+proc place_at_centre {inst iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  $inst setLocation [expr {round($sum_x / [llength $iterms])}] [expr {round($sum_y / [llength $iterms])}]
+  $inst setPlacementStatus PLACED
+}
+
 set rebuilt_gates 0
 set removed_buffers 0
 set leaf_count 0
@@ -257,16 +269,10 @@ foreach inst [$block getInsts] {
     $leaf_net setSigType CLOCK
     [$leaf findITerm A] connect $gated_net
     [$leaf findITerm Y] connect $leaf_net
-    set sum_x 0.0
-    set sum_y 0.0
     foreach iterm $cluster {
       $iterm connect $leaf_net
-      lassign [$iterm getAvgXY] found x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
     }
-    $leaf setLocation [expr {round($sum_x / [llength $cluster])}] [expr {round($sum_y / [llength $cluster])}]
-    $leaf setPlacementStatus PLACED
+    place_at_centre $leaf $cluster
   }
   incr rebuilt_gates
 }
@@ -382,15 +388,7 @@ foreach inst [$block getInsts] {
         $iterm connect $leaf_net
       }
     }
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $cluster {
-      lassign [$iterm getAvgXY] found x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-    }
-    $leaf setLocation [expr {round($sum_x / [llength $cluster])}] [expr {round($sum_y / [llength $cluster])}]
-    $leaf setPlacementStatus PLACED
+    place_at_centre $leaf $cluster
   }
   incr split_leaves
 }

@@ -235,6 +235,34 @@ changing. The records below give the causes and fixes.
      - 0 (routing)
      - 0
      - 9,718 cells, 52.9% utilization
+   * - 13
+     - clean clone of 9a6836b (release 1.0's outline, memories held
+       through the core reset)
+     - detailed route, stopped for the tree change
+     - +0.07 (tree stage)
+     - 0
+     - +10.0 (tree stage)
+     - not recorded
+     - not finished
+     - 25,201 (tree stage)
+   * - 14
+     - clean clone of 65c51a3, ECO stage rerun at de260e5
+     - GDS, views, ``signoff --record``
+     - +20.3 (registers, signoff)
+     - 0
+     - +5.95 (signoff)
+     - 0 (routing)
+     - 0
+     - 9,624 cells, 51.3% utilization
+   * - 15
+     - clean clone of 19011e1, ``--release``
+     - ECO route, stopped on DRT-1231
+     - +28.5 (flow's extraction)
+     - 0
+     - +4.3 (flow's extraction)
+     - 0 (routing)
+     - 0 before the ECO
+     - 25,026 (tree stage)
 
 Overflow is the global placer's final density overflow (0.0995 in run 5,
 where global placement ended at +21 ps), or the global router's where the
@@ -283,3 +311,8 @@ Records:
 - run12_gated.rst: run 12, the first gated design to GDS: stages, clocks
   and hold buffers against release 1.0.1, the power split, the shift
   workload's failure and its cause, and the sign-off's failures
+- run14_gated.rst: runs 13 and 14, the causes of run 12's power, clock
+  slew and crossings failures, the tree stage with one leaf level below
+  each unit gate, and run 14 to GDS and sign-off with ``--record``
+- run15_release.rst: the release attempt of 1.1 in a clean clone of
+  commit 19011e1, its stages and the ECO route that stopped it

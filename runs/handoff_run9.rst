@@ -232,11 +232,28 @@ figures to each macro on top. The release run 11 gave the same split.
      - 13.10 mW
      - 7.11 mW
 
-The gated design of release 1.1 (run 12, commit 46c49ca, not released)
-gives 19.36 mW of standard cells in the functional workload, 77.43 mW as
-the sign-off figure and 36.76 mW at the specification's SRAM figures. Its
-shift workload was not measured, because the run fails on the netlist
-after the shift (``run12_gated.rst``).
+Release 1.1, not yet released, on the same outline and grid (run 14,
+commit 65c51a3 with the ECO stage of de260e5, the last full run of the
+gated design):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Standard cells
+     - Sign-off figure
+     - At the specification's SRAM figures
+   * - functional, 1.1
+     - 18.38 mW
+     - 76.45 mW
+     - 35.78 mW
+   * - shift, 1.1
+     - 6.59 mW
+     - 13.23 mW
+     - 7.24 mW
+
+Its IR drop is 1.38% on VDD and 1.69% on VSS in the functional workload,
+0.18% and 0.21% in shift, and 2.12% scaled (``run14_gated.rst``).
 
 The chip budgets with the last column (about 1.33 W for 32 engines in the
 sustained workload). The kit models give each register file 4.84 mW of

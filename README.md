@@ -7,142 +7,127 @@ inputs of every token and layer, projects them with INT8 weights streamed
 from the shared buffer on an 8-lane array of four multiply-accumulates, runs
 the WKV recurrence with all 24 layers' state in its own memories, and sends
 the receptance-gated results out in BF16. It is one flat block in ASAP7 at
-900 MHz with 13 SRAM macros and staggered-shift scan.
+900 MHz with 13 SRAM macros, staggered-shift scan and clock gating of the
+registers that hold.
 
-![Routed wkv_engine, release 1.0.1 (runs 9 to 11)](runs/final.png)
+![Routed gated design, run 14](runs/final_run14.png)
 
 **Release 1.0.1** is commit 48e6243, and the design is **signed off**.
 Run 11 is its release run: `make signoff SIGNOFF_FLAGS=--release` in a
 clean clone of 48e6243 beside the project, with an empty build folder, on
 8 threads. It ended SIGNOFF PASS with the release bars, 30 checks passed
 and nothing open, and every one of the project's own checks passed
-(`runs/run11_release.rst`). Release 1.0.1 stays buildable from its commit:
-check out 48e6243 in a clean clone and run `make signoff
-SIGNOFF_FLAGS=--release` (111 minutes on 8 threads here). Its figures are
-the table below.
+(`runs/run11_release.rst`).
 
-**Release 1.1, clock gating, is not released.** It gates the clocks of the
-registers that hold, with 108 unit clock gates beside the 13 of 1.0 (the
-recurrence's k-phase steps and hold slots, the v-phase and dequantizer
-stages, the weight buffer's read registers, the projection's input register
-and the lanes' stages), each opened by its registers' load condition or
-stage valid (`doc/plan.rst`, section "Clock gating"; review cases G1 to G7
-in `doc/design_review.rst`). The ports and every value seen at them are
-those of 1.0, and the locked testbench passes on the RTL. The tree stage
-was reworked for the gated design (`runs/tree_gated_trials.rst`). Run 12,
-`make signoff` from a clean clone of commit 46c49ca, reached the GDS and
-the hand-off views, and the project's own checks passed. Its sign-off
-passed 25 checks and failed five, each now in `signoff/pending` with its
-figure (section "Release 1.1" below): the standard cells take 19.36 mW of
-the functional workload against the goal of 19.0 mW (24.21 mW in 1.0), the
-die came out below the outline goal (both `goals`), the `rtl` check
-found 53 registers fed by three constant registers that now sit on clock
-gates, one clock pin has 88 ps of slew at TT against 60 ps (`clocks`), the
-static `scan_en` crossing entry matched nothing (`crossings`), and the
-record's figures moved (`record`). The shift power workload also fails on the
-final netlist. By our reading of the RTL its cause, scan data writing a
-memory before the core reset has reached the logic, is in release 1.0's
-RTL as well. Commits a928b22 (the memories held through that reset) and
-fd1eb34 (the outline, and the constant registers under `[[retimed]]`, with
-which the `rtl` check passes on run 12's database) address the shift
-workload, the die and `rtl`. Neither has been through a full run.
+**Release 1.1, clock gating, is not released.** Run 14, `make signoff
+SIGNOFF_FLAGS=--record` from a clean clone of commit 65c51a3 (its ECO stage
+rerun at de260e5), reached the GDS and the hand-off views, and every one of
+the project's own checks passed. The standard cells take 18.38 mW of the
+functional workload, against the goal of 19.0 mW and 24.21 mW in 1.0.1.
+Its sign-off passed 25 checks, among them every one that run 12 had failed
+(power and die goals, crossings, `rtl`, and the shift workload), and failed
+two new ones: `clocks`, with four clock pins at 60.4 ps of slew at TT
+against 60 ps, all on one builder leaf that spans 117 um, and `faults`,
+where one planted fault's patch no longer applied to the memory wrapper
+(`runs/run14_gated.rst`). Commit 19011e1 splits every clock leaf wider
+than 50 um, updates the patch (the `faults` check then passed 6 of 6 on
+run 14's database), empties the pending list and renews `runs/signoff.csv`
+from run 14.
+
+Run 15, the release run at 19011e1, stopped in the ECO stage. The flow's
+extraction showed two nets over their slew limit, the repair added three
+buffers, legalization moved cells by 89 um in all, and the detailed route
+of the 250 touched nets stopped on DRT-1231 (a pin without access point)
+on an untouched net, as run 14's ECO route had (`runs/run15_release.rst`).
+The ECO stage's route now removes every signal wire and routes again from
+the global-route guides. That has not been through a full run, so release
+1.1 has no sign-off yet, and `signoff/pending` lists what is open.
+
+The figures below are run 14's, the last full run of the gated design, and
+`runs/final_run14.png` is its layout.
+
+## Release 1.1: what changes since 1.0.1
+
+Release 1.1 gates the clocks of the registers that hold, to lower the
+standard-cell power of the functional workload from 24.21 mW to at most
+19.0 mW. The ports, their timing and every value seen at them are those of
+1.0, and the testbench is 1.0's, unchanged.
+
+- RTL: 108 unit clock gates beside the 13 of 1.0 (the recurrence's k-phase
+  steps and hold slots, the v-phase and dequantizer stages, the weight
+  buffer's read registers, the projection's input register and the lanes'
+  stages), each a `wkv_clock_gate` opened by its registers' load condition
+  or stage valid, with `test_enable` on `scan_en` (`doc/plan.rst`, section
+  "Clock gating"; review cases G1 to G7 in `doc/design_review.rst`). After
+  a shift the core reset synchronizer is cleared while `scan_en` is high,
+  and every memory's enables are held low while the core is in reset, so
+  scan data cannot write a memory at the first functional edge (case G7).
+- Clock tree: each unit gate stands at its registers' centre and drives one
+  level of BUFx8 leaves (112 of 117 gates), a register left on a branch net
+  moves to a leaf, a leaf wider than 50 um is split, and the `scan_en`
+  tree's leaves drive the scan flops' SE pins alone
+  (`runs/tree_gated_trials.rst`, `runs/run14_gated.rst`).
+- ECO stage: a hold miss on the routed database is first mended by slower
+  threshold voltages on its own path, which moves no wire. Where the ECO
+  changes nets, every wire is routed again from the global-route guides
+  (not yet through a full run).
+- Sign-off: the functional configuration has a goal of at most 19.0 mW on
+  `power_mw - macro_power_mw`. The outline is release 1.0's.
+
+Release 1.0.1 is rebuilt from its commit: check out 48e6243 in a clean
+clone and run `make signoff SIGNOFF_FLAGS=--release` (111 minutes on 8
+threads in its run 11, `runs/run11_release.rst`).
 
 ## Targets and results
 
-Figures from run 11 (`runs/run11_release.rst`) and its `signoff
---release` run at commit 48e6243. They equal those of release 1.0's run 10
-and of run 9 (commit af46d1d, `runs/run9_release.rst`), whose records
-give the layout, timing and IR in detail.
+Figures of the gated design from run 14 (`runs/run14_gated.rst`) beside
+release 1.0.1's release run 11. Status is run 14's.
 
-| Target | Specification | Measured | Where | Status |
-|---|---|---|---|---|
-| token-layer, weight stream never stalling | at most 14,400 cycles | 14,370 | signoff goals (bench `test=workload`), run 11 | met |
-| tail, last weight beat to last output beat | at most 40 cycles | 29 | signoff goals (bench `test=workload`), run 11 | met |
-| core clock at SS, 0.63 V, 100 C | 1,111 ps | +32.6 ps on every register path, the 1 ns bound of `scan_en` met by 240 ps | signoff slack, run 11 final | met |
-| hold at FF (and SS), both modes | no violation | +6.7 ps at FF in func and shift, +17.9 ps at SS | signoff slack, run 11 final | met |
-| slew, capacitance | at most 320 ps | 304.6 ps worst at SS (a scan enable), 0 pins over | signoff electrical, run 11 final | met |
-| clock insertion, both modes | at most 350 ps | 292.5 ps at SS, 170.9 ps at FF, in func and in shift | `scripts/clock_report.tcl`, run 11 final | met |
-| clock skew, both modes | at most 80 ps | 66.9 ps in func, 41.2 to 54.1 ps on the shift clocks at SS | `scripts/clock_report.tcl`, run 11 final | met |
-| macro clock ahead of its registers (plan) | 20 to 40 ps | 2 of 16 pins; the skew limit, which counts macro pins, keeps the rest within -38 to +20 ps | `scripts/clock_report.tcl`, run 11 final | not met, see `doc/plan.rst` |
-| SLVT share | at most 35% of cells | 1.2% (901 of 74,008) | `scripts/check_floorplan.tcl`, run 11 final | met |
-| hold buffers | under 10% of cell area | 5.39% (7,412 buffers) | `scripts/hold_buffers.tcl`, run 11 final | met |
-| outline | 1.5:1 at 52% utilization; die 49,600 to 51,000 um2, aspect 1.48 to 1.52 | die 274.37 x 183.60 um (50,375 um2, 1.494), core 272.2 x 181.4 um (1.500), 52.1% routed | `scripts/check_floorplan.tcl` and signoff goals, run 11 final | met |
-| pin sides, macro orientation | as specified | as specified | `scripts/check_floorplan.tcl`, `scripts/abstract_report.tcl`, run 11 | met |
-| scan | 16 chains in four groups | 16 chains (520 to 635 flops), all shift on the final netlist | `scripts/scan_shift.sh`, run 11 final | met |
-| signal layers | M1 to M7 | M2 to M7, 0 opens, shorts or violations | signoff routing, run 11 final | met |
-| static IR drop, both modes | at most 3% at 1.25 times the heavier workload | func 82.3 mW: VDD 1.39%, VSS 1.70%; shift 13.1 mW: 0.18%, 0.21%; scaled 2.13% | signoff ir, run 11 (shift workload in `make signoff`), `scripts/ir_scaled.tcl` | met |
-| DRC, LVS | no class of error beyond a stock block's | 0 violations (65,254 markers in 17 rules that stock blocks break; the deck samples 107 of 532 windows), LVS passed | signoff drc and lvs, run 11 final | met |
-| size | about 51,000 placed cells | 74,008 placed cells, 62,495 in signoff's count of the netlist | run 11 final | 45% over the placed estimate |
+| Target | Specification | Gated design (run 14) | Release 1.0.1 (run 11) | Where | Status |
+|---|---|---|---|---|---|
+| standard-cell power, functional workload | at most 19.0 mW (goal of 1.1) | 18.38 mW | 24.21 mW | signoff goals | met |
+| token-layer, weight stream never stalling | at most 14,400 cycles | 14,370 | 14,370 | signoff goals (bench `test=workload`) | met |
+| tail, last weight beat to last output beat | at most 40 cycles | 29 | 29 | signoff goals (bench `test=workload`) | met |
+| core clock at SS, 0.63 V, 100 C | 1,111 ps | +20.3 ps | +32.6 ps | signoff slack | met |
+| hold at FF (and SS), both modes | no violation | +5.95 ps | +6.7 ps | signoff slack | met |
+| slew, capacitance | at most 320 ps | 292.2 ps worst at SS, 0 pins over | 304.6 ps | signoff electrical | met |
+| clock slew at TT | at most 60 ps | 60.4 ps at 4 of 9,236 pins (one leaf) | met | signoff clocks | not met, fix in 19011e1 |
+| clock insertion, both modes | at most 350 ps | 341.3 ps at SS, 208.9 ps at FF | 292.5 ps, 170.9 ps | `scripts/clock_report.tcl` | met |
+| clock skew, both modes | at most 80 ps | 70.7 ps in func, 56.5 to 65.0 ps on the shift clocks at SS | 66.9 ps, 41.2 to 54.1 ps | `scripts/clock_report.tcl` | met |
+| macro clock ahead of its registers (plan) | 20 to 40 ps | 7 of 16 | 2 of 16 | `scripts/clock_report.tcl` | not met, see `doc/plan.rst` |
+| SLVT share | at most 35% of cells | 1.5% (1,032 of 70,279) | 1.2% | `scripts/check_floorplan.tcl` | met |
+| hold buffers | under 10% of cell area | 6.93% (9,143) | 5.39% (7,412) | `scripts/hold_buffers.tcl` | met |
+| outline | 1.5:1 at 52% utilization (1.1: 51 to 53% routed); die 49,600 to 51,000 um2, aspect 1.48 to 1.52 | die 274.37 x 183.60 um (50,375 um2, 1.494), core 272.2 x 181.4 um (1.500), 51.3% routed | the same die, 52.1% | `scripts/check_floorplan.tcl` and signoff goals | met |
+| pin sides, macro orientation | as specified | as specified | as specified | `scripts/check_floorplan.tcl`, `scripts/abstract_report.tcl` | met |
+| scan | 16 chains in four groups | 16 chains (520 to 635 flops), all shift on the final netlist | the same | `scripts/scan_shift.sh` | met |
+| signal layers | M1 to M7 | M2 to M7, 0 opens, shorts or violations | the same | signoff routing | met |
+| static IR drop, both modes | at most 3% at 1.25 times the heavier workload | func 76.45 mW: VDD 1.38%, VSS 1.69%; shift 13.23 mW: 0.18%, 0.21%; scaled 2.12% | func VDD 1.39%, VSS 1.70%; shift 0.18%, 0.21%; scaled 2.13% | signoff ir, `scripts/ir_scaled.tcl` | met |
+| DRC, LVS | no class of error beyond a stock block's | 0 violations, LVS passed | 0 violations, LVS passed | signoff drc and lvs | met |
+| size | about 51,000 placed cells | 70,279 placed cells, 56,817 in signoff's count | 74,008 placed | `scripts/check_floorplan.tcl`, signoff size | 38% over the placed estimate |
 
 ## Power
 
-Signoff's power check at the typical corner (0.7 V), run 11 (equal to run 10). The IR drop
-is signed off on the first figure, which counts the specification's SRAM
-figures on top of the power that the kit's macro models give. The chip
-budget should use the second, which takes the standard cells and the
-specification's SRAM figures alone (`doc/integration.rst`, section
-"Power").
+Signoff's power check at the typical corner (0.7 V). The IR drop is signed
+off on the sign-off figure, which counts the specification's SRAM figures
+on top of the power that the kit's macro models give. The chip budget
+should use the figure at the specification's SRAM figures, which takes the
+standard cells and the specification's SRAM figures alone
+(`doc/integration.rst`, section "Power").
 
-| Workload | Sign-off figure | At the specification's SRAM figures | Standard cells | Kit models' macros | Specification's SRAM figures |
-|---|---|---|---|---|---|
-| functional, sustained projection | 82.28 mW | 41.61 mW | 24.21 mW | 40.68 mW | 17.40 mW |
-| shift, half the scan flops toggling | 13.10 mW | 7.11 mW | 6.46 mW | 5.99 mW | 0.65 mW |
+| Workload | Release | Sign-off figure | At the specification's SRAM figures | Standard cells | Kit models' macros | Specification's SRAM figures | Run |
+|---|---|---|---|---|---|---|---|
+| functional, sustained projection | 1.1 (run 14) | 76.45 mW | 35.78 mW | 18.38 mW | 40.68 mW | 17.40 mW | 14 |
+| functional, sustained projection | 1.0.1 | 82.28 mW | 41.61 mW | 24.21 mW | 40.68 mW | 17.40 mW | 11 |
+| shift, half the scan flops toggling | 1.1 (run 14) | 13.23 mW | 7.24 mW | 6.59 mW | 5.99 mW | 0.65 mW | 14 |
+| shift, half the scan flops toggling | 1.0.1 | 13.10 mW | 7.11 mW | 6.46 mW | 5.99 mW | 0.65 mW | 11 |
+
+In run 14 the functional workload's standard cells split into flops
+5.93, clock tree 4.67 and logic 7.77 mW (10.23, 5.96 and 8.02 mW in
+1.0.1).
 
 The kit models give each register file 4.84 mW against the
 specification's 0.8 mW, so the worst drop of both rails sits at the
-parameter memories. About 4 mV of the 11.9 mV VSS drop there is their own
-hot spot, which would shrink to about a seventh at the specification's
-figure (`runs/handoff_run9.rst`, section "Power").
-
-## Release 1.1
-
-![Routed gated design, run 12](runs/final_run12.png)
-
-Figures of run 12 (clean clone of commit 46c49ca, `runs/run12_gated.rst`)
-beside release 1.0.1's run 11. The sign-off was run on run 12's final
-database without the release bars (`make signoff` stopped it at once,
-because `signoff` refuses `--release` together with `--record`).
-
-| Figure | Target | Run 12 (1.1) | Run 11 (1.0.1) | Status |
-|---|---|---|---|---|
-| standard-cell power, functional workload (`power_mw - macro_power_mw`) | at most 19.0 mW | 19.36 mW (flops 5.97, clock tree 5.92, logic 7.47) | 24.21 mW (10.23, 5.96, 8.02) | open, 0.36 mW over |
-| sign-off power and at the specification's SRAM figures, functional | none | 77.43 mW, 36.76 mW | 82.28 mW, 41.61 mW | measured |
-| shift power workload on the final netlist | must run | fails after the shift (token 1, channels 16 and 17) | 13.10 mW | open, fix in a928b22 |
-| clock insertion, SS, func and shift | at most 350 ps | 339.3 ps | 292.5 ps | met |
-| clock skew, SS, func / shift clocks | at most 80 ps | 74.9 ps / 49.9 to 73.8 ps | 66.9 ps / 41.2 to 54.1 ps | met |
-| macro clock pins 20 to 40 ps ahead (plan) | 16 of 16 | 6 of 16 | 2 of 16 | open |
-| hold buffers | under 10% of cell area | 6.01% (8,017) | 5.39% (7,412) | met |
-| utilization routed | 51 to 53% | 52.9% | 52.1% | met |
-| SLVT share | at most 35% | 2.6% (1,807 of 69,779) | 1.2% | met |
-| routing | M1 to M7, no violation | 0 violations after 7 passes | 0 | met |
-| setup at SS, hold, both modes | no violation | +15.8 ps, +6.9 ps (signoff slack) | +32.6 ps, +6.7 ps | met |
-| static IR drop, functional | at most 2.4% at the workload's own power | VDD 1.33%, VSS 1.62% at 77.4 mW | 1.39%, 1.70% at 82.3 mW | met |
-| die | 49,600 to 51,000 um2 | 49,043 um2 (core sized from the smaller synthesis) | 50,375 um2 | open, outline fixed in the floorplan script since |
-| token-layer, tail | at most 14,400 and 40 cycles | 14,370 and 29 (RTL bench) | 14,370 and 29 | met on RTL |
-| scan chains, four-state run | 16 chains; no unknown after each reset | SCAN PASS, XCHECK PASS | passed | met |
-
-The sign-off of run 12's final database (`signoff run` without the
-release bars, 35 minutes) ended SIGNOFF FAIL with 25 checks passed, among
-them bench, gatesim, equivalence, mutants (30 of 30, 20 of 20 in control),
-coverage (lines 99.11%, branches 98.32%), slack, corners, electrical, IR,
-DRC, LVS, routing and the six planted faults. It failed on `rtl` (53
-registers fed by three constant registers that now sit on clock gates;
-listed under `[[retimed]]` since, with which the check passes on run 12's
-database), `crossings` (the static `scan_en` entry
-matched nothing), `clocks` (one clock pin with 88 ps of slew at TT against
-60 ps), `goals` (the power and the die above) and `record` (the figures
-moved from 1.0.1's record). Each stands in `signoff/pending` with its
-figure (`runs/run12_gated.rst`, section "Sign-off").
-
-The power goal misses because the clock tree saved nothing: the tree below
-each closed gate stops, but the tree builder balances the deep gated
-branches against the few ungated registers with 103 delay buffers, 468
-dummy loads and 799 other buffers (3.4 mW together). That, the weight
-buffer's write slots, left ungated under review case G6 (about 1.2 mW),
-and the lane stages' gated trees, open 85% of the time, are where a second
-attempt would go. This was the first of the attempts that the
-specification allows before the goal is listed as missed; it stands in
-`signoff/pending` with its figure.
+parameter memories (`runs/handoff_run9.rst`, section "Power").
 
 ## Hand-off views
 
@@ -167,77 +152,80 @@ register port, power and what is an estimate.
 
 ## Closed and open
 
-What is closed, from run 11 and its `signoff --release` run: the
-specification (`doc/`), the bit-exact reference model, the RTL at
-LANES = 8 (frozen at 29c5054), the self-checking testbench, coverage,
-mutants (one survivor, listed below), equivalence (with the 16 registers that synthesis removes as
-constants listed; 563 of 30,917 compare points rest on random runs, with
-no difference), LVS, DRC, crossings (with `scan_en` listed as a static
-input), setup and hold in both modes at every corner (setup +32.6 ps at
-SS, hold +6.7 ps at FF), slew and capacitance, clocks, the outline (52.1%
-routed, die 50,375 um2 at 1.494), static IR drop of both rails in both
-workloads (worst 1.70%, 2.13% at 1.25 times), the recorded figures, and the
-project's own checks on the final database: clock insertion and skew in
-both modes and corners, hold buffers (5.39%), SLVT share, floorplan and pin
-sides, the abstract's pins and supplies, the timing models against the
-block (within 2.0 ps at SS and 1.1 ps at FF, `runs/timing_model.rst`), the
-four-state reset check and the scan shift through all 16 chains, which
-also finds no memory enabled in shift. Each own check has been seen to fail
-on a bad input (`runs/check_faults.rst` and the records it names), and
-every full `signoff` run plants six of those inputs again (run 11: 6 of 6
-failed as they must).
+Release 1.0.1 is closed: every check of `signoff --release` and every own
+check passed in run 11 (`runs/run11_release.rst`).
+
+For release 1.1 the following passed in run 14, on a database that is the
+release candidate's but for the split of wide clock leaves: the
+specification (`doc/`, with the section "Clock gating" and review cases
+G1 to G7), the gated RTL at LANES = 8, the testbench of 1.0 unchanged (15
+of 15 runs on the RTL and the netlists), coverage (lines 99.11%, branches
+98.32%), mutants (30 of 30 caught, 20 of 20 in control), equivalence, the
+`rtl` check (with the constant registers listed under `[[retimed]]`),
+LVS, DRC, crossings (`scan_en` found under its static entry at the root
+and unit gates, the memory enables and the core reset synchronizer),
+setup and hold in both modes at every corner, slew and capacitance, port
+skew, the outline, static IR drop of both rails in both workloads, the
+standard-cell power goal, and the project's own checks on the final
+database: clock insertion and skew in both modes and corners, hold
+buffers, SLVT share, floorplan and pin sides, the abstract's pins and
+supplies, the timing models against the block (within 2.0 ps at SS), the
+four-state reset check, which reads every register in the first access
+after each reset, and the scan shift through all 16 chains, which also
+finds no memory enabled in shift. Each own check has been seen to fail on
+a bad input (`runs/check_faults.rst` and the records it names), and every
+full `signoff` run plants six of those inputs again.
 
 Open for release 1.1, on the pending list (`signoff/pending`):
 
-- the standard-cell power goal: 19.36 mW against 19.0 mW in run 12, the
-  first attempt (section "Release 1.1");
-- the shift power workload, which fails on run 12's final netlist after
-  4,400 shift edges, so the gated design's shift power and its IR drop
-  are not measured. After the shift the flops hold scan data, and at the
-  first functional edge, before the core reset has reached the logic,
-  that data can enable a memory and overwrite a word of the sequence
-  state. The exposure is in release 1.0's RTL as well; its run passed
-  because its chain order left no write on a word in use. Commit a928b22
-  holds the core in reset through the shift and keeps every memory
-  disabled while the core reset is asserted. The shift workload failed in
-  the same way on the scan-stitched netlist of 46c49ca and passed on that
-  of a928b22 (`runs/run12_gated.rst`). The fix has not been through a full
-  run;
-- the release run itself: `make signoff SIGNOFF_FLAGS=--release` cannot end
-  in SIGNOFF PASS while the two items above are open, and `runs/signoff.csv`
-  stays release 1.0.1's until it does;
-- survivors of the mutants check on the gated RTL: none in the trial at
-  commit 1abf3ac (30 of 30 caught, one equivalent, three set aside), the
-  run 12 sign-off below gives the figure of 46c49ca.
+- the clock slew at TT: 60.4 ps at four pins of one leaf in run 14,
+  against 60 ps. The tree stage of 19011e1 splits that leaf (run 15's
+  tree stage: 3 leaves split, 9 buffers added), but run 15 stopped in
+  its ECO stage, so the fix has no sign-off figure;
+- the ECO stage's route: in runs 14 and 15 the detailed route of the ECO's
+  changes, routed around the existing wires, stopped on DRT-1231 on an
+  untouched net, so `make signoff` at 19011e1 ends without a GDS. The
+  ECO route now removes every signal wire and routes again from the
+  global-route guides, which takes about a whole detailed route and has
+  not been through a full run. The ECO stage mends hold misses by
+  threshold voltage first, which needs no route;
+- the release run itself, `make signoff SIGNOFF_FLAGS=--release` in a clean
+  clone, which has not passed for 1.1. `runs/signoff.csv` was written by
+  run 14 (`--record`). The release commit will differ from run 14 by the
+  split leaves and whatever the ECO stage changes, and the record check
+  then compares within its 2%; a record written at the release commit
+  itself has not been made.
 
-What stays open for both releases, with nothing on the pending list, since
-none of it is a sign-off check or a target of the specification:
+What stays open, with nothing on the pending list, since none of it is a
+sign-off check or a target of the specification:
 
-- the plan's macro clock offsets: 2 of 16 pins 20 to 40 ps ahead of their
-  registers (6 of 16 in run 12), after three tap rules; the 80 ps skew limit, which counts the
-  macro pins, leaves no room for the rest while the launching registers
-  arrive 40 to 50 ps before the latest sink. Hold at every macro input
-  is met, with hold buffers at 5.39% (`doc/plan.rst`, section "Clocks,
-  resets and modes");
-- detailed routing is 40% of the flow's time (29 minutes in run 11, 79 in
-  run 10 on a slower machine, with the same passes), with 13,902
-  violations after the first pass (mostly end-of-line keep-outs on M2 in
-  the densest cell regions). The fix to try, cell padding in the north
-  band, has not been tried, because it changes the layout and its trial
-  needs a detailed route of its own. An ECO change costs a whole-block
-  route again (21 minutes for 60 nets in run 11), because the router has
-  no incremental mode;
-- 74,008 placed cells against the 51,000 estimate (69,779 in run 12, the
-  gated design);
-- one surviving mutant, a lane result gate's clock pin inverted. The gate
-  then pulses in the low phase of `clk`, and the result register takes
-  the same value there, so nothing at the ports changes. Only a check at
-  the gate's own pins would see it, and `signoff` rejects a testbench that
-  binds a checker inside the design. An assertion in the wrapper's RTL
-  would not serve either, because `signoff` simulates each mutant on a
-  netlist that Yosys writes from the RTL without its assertions
-  (`runs/run11_release.rst`). The mutants check passes with it (29 of 30,
-  against a bar of 26);
+- the plan's macro clock offsets: 7 of 16 pins 20 to 40 ps ahead of their
+  registers (2 of 16 in 1.0.1), after three tap rules; the 80 ps skew
+  limit, which counts the macro pins, leaves no room for the rest while the
+  launching registers arrive 40 to 50 ps before the latest sink. Hold at
+  every macro input is met (`doc/plan.rst`, section "Clocks, resets and
+  modes");
+- detailed routing is most of the flow's time (42.5 minutes in run 14),
+  with about 13,000 violations after the first pass (mostly end-of-line
+  keep-outs on M2 in the densest cell regions). The fix to try, cell
+  padding in the north band, has not been tried, because it changes the
+  layout and its trial needs a detailed route of its own;
+- the whole-block ECO route: the router has no incremental mode, so a
+  buffer added by the ECO stage costs a detailed route over the whole
+  block. Why the route around the existing wires stopped on DRT-1231 in
+  runs 14 and 15 was not found (`runs/run14_gated.rst`,
+  `runs/run15_release.rst`);
+- the size against the estimate: 70,279 placed cells in run 14 (74,008 in 1.0.1) against about 51,000;
+- survivor 12 of release 1.0's mutants, a lane result gate's clock pin
+  inverted. The gate then pulses in the low phase of `clk`, and the result
+  register takes the same value there, so nothing at the ports changes.
+  Only a check at the gate's own pins would see it, and `signoff` rejects a
+  testbench that binds a checker inside the design. An assertion in the
+  wrapper's RTL would not serve either, because `signoff` simulates each
+  mutant on a netlist that Yosys writes from the RTL without its
+  assertions (`runs/run11_release.rst`). The mutants of 1.1's runs left no
+  survivor, but that mutant was not among those drawn, so it is kept on
+  this list for the 117 unit gates as well;
 - the resets and `scan_en` keep `write_timing_model`'s nominal arcs in the
   models, because the block bounds them by a maximum delay that a model
   cannot carry (`doc/integration.rst`, section "Timing models").
@@ -279,8 +267,9 @@ placed database in both modes, and the scan shift simulation on the
 stitched database. On the landing of commit 124e7c4, CI passed in 1,292 s
 (22 minutes), 92 s over the 20 minutes that CI aims at. On the machine
 of run 11, `.ci/run` in a clean clone of commit 03b2867, with an empty
-home folder, passed in 562 s. Most of it is mutants, synthesis and global
-placement.
+home folder, passed in 562 s. In a clean clone of commit 65c51a3, with an
+empty home folder and `FLOW_THREADS=4`, it passed in 606 s. Most of it is
+mutants, synthesis and global placement.
 
 `make place` builds the flow to detailed placement in `build/flow`, and
 `make signoff` rebuilds every result to GDS (the ECO stage included),
@@ -292,5 +281,8 @@ ECO repair and 21 for its routing, 2 to the GDS, and 38 for the views, the
 own checks and `signoff` with the release bars, 111 minutes in all on 8
 threads (`runs/run11_release.rst`). Run 10, on a slower machine, took 255.
 Run 12, the gated design, took 71 minutes from synthesis to the GDS, 45 of
-them in detailed routing, and needed no ECO round. A stage is rebuilt when the
+them in detailed routing, and needed no ECO round. Run 14 took 5 minutes
+to placement, 7 for the clock tree, 66 for routing (42.5 of them in
+detailed routing), and 39 for the views, the own checks and `signoff`
+with `--record`, beside 32 minutes lost in its failed ECO route. A stage is rebuilt when the
 content of its scripts or inputs changes.
