@@ -263,6 +263,15 @@ changing. The records below give the causes and fixes.
      - 0 (routing)
      - 0 before the ECO
      - 25,026 (tree stage)
+   * - 15 trial
+     - run 15's clone with the new ``eco_route.tcl``
+     - ECO route from the guides, GDS
+     - +29.1 (flow's extraction)
+     - 0
+     - +4.7 (flow's extraction)
+     - 0 (routing)
+     - 0 (router)
+     - not measured
 
 Overflow is the global placer's final density overflow (0.0995 in run 5,
 where global placement ended at +21 ps), or the global router's where the

@@ -64,6 +64,14 @@ routes the whole block again from the global-route guides, which the
 ECO's ``global_route -end_incremental`` leaves for every net. It costs
 about a full detailed route (42 minutes here) where the incremental route
 took 21 in run 11, but the router then starts as it does in the routing
-stage, which has not failed. The change was started on run 15's routed
-database in the same clone; that trial is not a release run, and its
-outcome is not part of this record.
+stage, which has not failed.
+
+As a trial, the changed ``eco_route.tcl`` was copied into run 15's clone
+and ``make signoff SIGNOFF_FLAGS=--release`` started again there, which
+redid the ECO stage on the same routed database. It removed the wires of
+72,003 nets and routed the block clean in 41.2 minutes, with 13,074,
+1,172, 509, 33, 1, 1 and 0 violations after its seven passes. The flow's
+extraction then gave +29.1 ps of setup and +4.7 ps of hold. The run went
+on to the GDS; its views, own checks and sign-off had not ended when this
+record was written, so they give no figure here. That trial is not a
+release run, since its clone held an uncommitted script.

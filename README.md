@@ -40,8 +40,9 @@ buffers, legalization moved cells by 89 um in all, and the detailed route
 of the 250 touched nets stopped on DRT-1231 (a pin without access point)
 on an untouched net, as run 14's ECO route had (`runs/run15_release.rst`).
 The ECO stage's route now removes every signal wire and routes again from
-the global-route guides. That has not been through a full run, so release
-1.1 has no sign-off yet, and `signoff/pending` lists what is open.
+the global-route guides, which routed run 15's ECO clean in a trial. No
+clean run has used it yet, so release 1.1 has no sign-off, and
+`signoff/pending` lists what is open.
 
 The figures below are run 14's, the last full run of the gated design, and
 `runs/final_run14.png` is its layout.
@@ -70,7 +71,7 @@ standard-cell power of the functional workload from 24.21 mW to at most
 - ECO stage: a hold miss on the routed database is first mended by slower
   threshold voltages on its own path, which moves no wire. Where the ECO
   changes nets, every wire is routed again from the global-route guides
-  (not yet through a full run).
+  (one trial, `runs/run15_release.rst`).
 - Sign-off: the functional configuration has a goal of at most 19.0 mW on
   `power_mw - macro_power_mw`. The outline is release 1.0's.
 
@@ -186,9 +187,12 @@ Open for release 1.1, on the pending list (`signoff/pending`):
   changes, routed around the existing wires, stopped on DRT-1231 on an
   untouched net, so `make signoff` at 19011e1 ends without a GDS. The
   ECO route now removes every signal wire and routes again from the
-  global-route guides, which takes about a whole detailed route and has
-  not been through a full run. The ECO stage mends hold misses by
-  threshold voltage first, which needs no route;
+  global-route guides, which takes about a whole detailed route. In a
+  trial on run 15's database it routed clean in 41 minutes, with +29.1 ps
+  of setup and +4.7 ps of hold in the flow's extraction; the sign-off of
+  that trial had not ended, and no clean run has used it yet. The ECO
+  stage mends hold misses by threshold voltage first, which needs no
+  route;
 - the release run itself, `make signoff SIGNOFF_FLAGS=--release` in a clean
   clone, which has not passed for 1.1. `runs/signoff.csv` was written by
   run 14 (`--record`). The release commit will differ from run 14 by the
