@@ -4,7 +4,8 @@ Design review
 Each row is a case that was worked through the plan and broke it, with the
 change that the plan now carries and the test or run that covers it. Cases
 R1 to R11 were found before design work began, and S1 to S6 in the second
-review. Tests are runs of ``wkv_engine_tb`` selected by ``+test=``.
+review. Tests are runs of ``wkv_engine_tb`` selected by ``+test=``, and of
+the flow-control bench ``wkv_flow_control_tb`` where that is named.
 
 .. list-table::
    :header-rows: 1
@@ -103,12 +104,16 @@ review. Tests are runs of ``wkv_engine_tb`` selected by ``+test=``.
        same storage and at 64 cycles a channel never catches up, so the
        tail grows far past 40 cycles.
      - medium
-     - The k-phase takes at most 32 cycles a channel and its results are
-       held for two groups. The projection waits at a pass boundary while
-       the v-phase is more than one group behind, and a group's write-back
-       precedes the next group's state read.
+     - The k-phase takes at most 32 cycles a channel and a group's
+       write-back precedes the next group's state read. With the v-phase on
+       group g the projection may finish group g + 1 and waits before the
+       receptance pass of group g + 2, and the layer's last value pass
+       waits until the v-phase has issued group 6, so that group 7's
+       k-phase runs during that pass and the tail stays at 29 cycles.
      - ``test=out_stall`` (``out_ready`` low for more than one group, in
-       mid-layer and at the layer end)
+       mid-layer and at the layer end), and ``test=tail_stall`` of the
+       flow-control bench (stalls that end 39 to 190 cycles before the
+       last weight beat)
    * - R10
      - After one lost beat the engine flags the early ``wgt_tlast`` but
        keeps counting, takes the next layer's first parameter beat as a
@@ -155,9 +160,12 @@ review. Tests are runs of ``wkv_engine_tb`` selected by ``+test=``.
        projection while the output is blocked, so the tail after a long
        stall was not defined.
      - medium
-     - One rule remains: the projection waits at the next pass boundary
-       while the v-phase is more than one group behind.
-     - ``test=out_stall`` (the tail after a long stall)
+     - The plan's recurrence section gives the two rules that remain: with
+       the v-phase on group g the projection waits before the receptance
+       pass of group g + 2, and the layer's last value pass waits until the
+       v-phase has issued group 6.
+     - ``test=out_stall`` (the tail after a long stall), and
+       ``test=tail_stall`` of the flow-control bench
    * - S4
      - A framing error found late in a layer cannot undo the write-back of
        the groups already written, so the layer's write-back cannot be

@@ -157,8 +157,9 @@ drives ``scan_group``.
 Port budgets
 ------------
 
-Each input goes straight into a register and each output comes straight
-from one. A budget is the chip's share of the cycle, outside the block. It
+Each output comes straight from a register, and each input goes straight
+into one. Only ``act_valid`` and ``wgt_tvalid`` also pass through two gates
+into the ``act_ready`` and ``wgt_tready`` registers. A budget is the chip's share of the cycle, outside the block. It
 is the ``-max`` delay of the port, and the ``-min`` delay is 0 on all ports.
 The external driver is taken as BUFx2 and the load as 5 fF.
 

@@ -11,9 +11,10 @@ plan (section "Number formats and arithmetic").
 Ports
 -----
 
-Every input is captured by a register on its own clock and every output is
-driven by a register, so no port path has logic in it. Bit 0 is the least
-significant bit of every bus.
+Every output is driven by a register. Every input is captured by a
+register on its own clock, and only ``act_valid`` and ``wgt_tvalid`` also
+pass through two gates into the ``act_ready`` and ``wgt_tready``
+registers. Bit 0 is the least significant bit of every bus.
 
 .. list-table::
    :header-rows: 1
@@ -188,9 +189,12 @@ Channel beat ``c``, for input channel c = 0 to 2,047:
 The engine accepts a header only when no token-layer is in progress, that is
 after the previous token-layer's last output beat has been accepted (and at
 any time after reset). It then accepts the 2,048 channel beats at up to one
-per cycle, with no bubbles of its own. ``act_ready`` is low from the cycle
-after the last channel beat of a token-layer until that token-layer's last output beat has
-been accepted, and while ``CONTROL.pause`` is set at a header boundary. A
+per cycle, with no bubbles of its own: ``act_ready`` stays high from the
+header until the last channel beat has been taken, whatever the pauses of
+the source. ``act_ready`` is low from the cycle after the last channel beat
+of a token-layer until the cycle after its last output beat is accepted,
+and while ``CONTROL.pause`` is set at a header boundary. With that output
+beat accepted at edge T, the next header can be accepted at edge T + 2. A
 ``pause`` that takes effect in the very cycle a header is accepted delays
 channel beat 0 by one cycle, and the header then runs to completion.
 
@@ -229,11 +233,11 @@ within it input channel 4t + n lies in bits ``8n+7:8n`` of that field.
 
 The engine accepts weight beats whenever its buffer has room, including
 before the matching header and during the previous layer's tail. Parameter
-beats are taken at one every four cycles (``wgt_tready`` is high one cycle
-in four, and again one cycle later if no beat was taken). From weight beat
-12,030 of a layer on, the engine holds at most 5 beats between acceptance
-and use, so that the layer's last beat is used three cycles after its
-acceptance at full rate.
+beats are taken at most one every four cycles. After a parameter beat
+``wgt_tready`` is low for three cycles, and once high it stays high until a
+beat is taken. From weight beat 12,032 of a layer on (the last 256), the
+engine holds at most 5 beats between acceptance and use, so that the
+layer's last beat is used three cycles after its acceptance at full rate.
 
 Output stream
 -------------
@@ -256,7 +260,8 @@ the edge at which ``reg_ack`` rises until ``reg_ack`` falls. For a write,
 engine drops ``reg_ack``. A new request may be raised once ``reg_ack`` has
 been seen low. At the planned clock ratio, ``reg_ack`` rises at the fourth
 to sixth ``reg_clk`` edge after the edge at which ``reg_req`` is first seen
-high, and falls about five edges after ``reg_req`` drops.
+high, and falls at the fourth to sixth ``reg_clk`` edge after the edge at
+which ``reg_req`` is first seen low.
 
 Registers are 32 bits wide at byte addresses that are multiples of four. The
 whole 16-bit address is decoded. A read of an unmapped address returns zero
@@ -305,9 +310,11 @@ and a write to one is ignored. Both are acknowledged.
      - ``WEIGHT_STALLS``
      - RO
      - 0
-     - cycles, between the start of a token-layer's projection and its
-       last weight beat, in which the projection could take a weight beat
-       and none was in the buffer, saturating
+     - cycles from the ninth cycle after the token-layer's last channel
+       beat to the third cycle after its last weight beat is accepted, in
+       which the projection could take a weight beat and none was in the
+       buffer (a wait at a pass boundary for the recurrence does not
+       count), saturating
    * - ``0x0018``
      - ``OUTPUT_STALLS``
      - RO
@@ -342,8 +349,11 @@ The weight stream is checked against the layer's fixed length.
   parameter beats) sets ``tlast_early``. The layer's remaining parameters
   and weights count as zero, and the next beat starts the next layer. The
   engine writes the missing parameter words and weight beats as zeros at
-  the pace of its buffer, and ``wgt_tready`` stays low until that is done,
-  which can take up to about 12,300 cycles.
+  the pace of its buffer. The beat after the one with ``wgt_tlast`` can
+  still be accepted, in the cycle after it for a weight beat and four
+  cycles after it for a parameter beat, and waits in the engine.
+  ``wgt_tready`` then stays low until the fill is done, which can take up
+  to about 12,300 cycles.
 - A late ``wgt_tlast`` is seen when beat 12,307 arrives without it. That
   beat is used as the layer's last, ``tlast_late`` is set, and every
   following beat up to and including the next one with ``wgt_tlast`` is
@@ -352,18 +362,24 @@ The weight stream is checked against the layer's fixed length.
   token-layer is computed as a sequence start (empty state) and writes no
   state.
 
-An error found on a weight layer that runs ahead of its header is kept
-until that header arrives, and the token-layer then starts with its state
-write-back already stopped.
+Each error bit is set within five cycles of the acceptance of the header or
+beat that shows the error, or, for a beat that waited for a zero fill,
+within five cycles of the cycle in which ``wgt_tready`` rises after that
+fill. An error found on a weight layer that runs ahead of its header is
+kept until that header arrives, and the token-layer then starts with its
+state write-back already stopped. Its ``STATUS`` bit is set when the error
+is found.
 
 A token-layer with a weight-stream error still produces all 16 output
 beats, computed from the weights as received (zeros after an early
 ``wgt_tlast``). Its state write-back stops at the moment of detection: the
 state of every channel group whose write-back happened before the error
 was seen keeps its new value, and every later group keeps its old value.
-For a late ``wgt_tlast`` that means all groups but the last. The host
-must start a new sequence after any of these errors, as after a core
-reset.
+For a late ``wgt_tlast`` that means all groups but the last. After a
+weight-stream error the host must apply ``rst_n`` and restart both streams
+at a layer boundary, because the error can leave later headers paired with
+another layer's weights (a late ``wgt_tlast`` drops the whole next layer).
+After ``bad_layer`` a new sequence is enough.
 
 Resets
 ------
@@ -374,7 +390,9 @@ to three cycles after its edge, and the logic behind it is reset
 synchronously. The clocks must run during a reset. ``rst_n`` must stay low
 for at least two ``clk`` cycles, and ``reg_rst_n`` for at least two cycles
 of the slower of the two clocks, since it also resets the core side of the
-handshake. The contents of the 13 memories survive both resets.
+handshake. The contents of the 13 memories survive both resets. Outside a
+reset either clock may be stopped low. The engine then waits, and no
+transfer or access is lost or repeated.
 
 .. list-table::
    :header-rows: 1
@@ -397,11 +415,13 @@ handshake. The contents of the 13 memories survive both resets.
      - ``reg_ack`` falls and stays low during reset, and a request raised
        during it is ignored. A request that is still high from before the
        reset is ignored until it has been dropped and raised again. A
-       request raised in the first cycle after the reset is taken. A
+       request raised in the cycle in which ``reg_rst_n`` rises, or later,
+       is taken and performed once the reset has acted. A
        request not yet performed when the reset acts is dropped. An access
        that the core had already performed is not undone, and its
        acknowledge can still appear in the two to three cycles before the
-       reset acts. The streams are not affected.
+       reset acts. The registers keep their values, and the streams are
+       not affected.
    * - both
      - as both of the above
 
@@ -418,8 +438,9 @@ memory's chip enable is held low while ``scan_en`` is high, so the
 memories keep their contents. ``scan_en`` may change only while ``clk`` is
 stopped low and no token-layer is in progress, and after power-up it must
 be low for at least one ``clk`` edge before it first rises, since that edge
-clears the rotation. In functional mode
-``scan_en`` is low and ``scan_group`` reads 0. Shifting overwrites every
+clears the rotation. After ``scan_en`` falls, ``scan_group`` keeps its
+value until the next ``clk`` edge and reads 0 from then on. Shifting
+overwrites every
 scanned flip-flop, so ``rst_n`` must be applied after shift mode and before
 the next transfer. The core is held in reset while ``scan_en`` is high and
 for two further edges of group 3 after it falls, and every memory's chip

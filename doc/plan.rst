@@ -209,6 +209,15 @@ because a macro's read output is only valid in that cycle. The memory
 models drive X on the read output after any cycle that is not a read, so a
 design that relied on it would fail the bench.
 
+The ingress decides ``wgt_tready`` for the next cycle from the beat that
+the port transfers in the current one, so ``wgt_tvalid`` feeds the
+``wgt_tready`` register through two gates. A ready that was high with no
+beat offered therefore stays high, which any source pattern needs. With
+``wgt_tready`` computed from registers alone, it had to fall after every
+high cycle while a parameter beat was due, and a source that offered only
+in the low cycles was never served. The sequencer's ``act_ready`` is made
+in the same way before the last channel beat.
+
 The buffer holds up to 256 beats, so the weight stream can run ahead while
 the broadcast is still arriving. Near a layer's end the fill is capped, so
 the last beat is used within a fixed, short time of its acceptance. The cap
@@ -216,10 +225,10 @@ is set by the loop from acceptance to use. A beat taken at cycle t sits in
 the ingress register at t + 1, its pair is written to the bank at t + 2 (in
 the same cycle the projection may take the pair's first beat through the
 write register), and the bank is read at t + 3. The cap counts the beats
-held between acceptance and use, the one in the ingress register, one that
-may be accepted in the current cycle and the new one. At full rate that is
+held between acceptance and use, the one in the ingress register, one
+accepted in the current cycle and the new one. At full rate that is
 2 + 1 + 1 + 1 = 5, so 5 is the smallest cap that keeps full rate, and it
-applies from weight beat 12,030, two beats before the last 256. A cap of 4
+applies to the last 256 weight beats, from weight beat 12,032. A cap of 4
 would cost a fifth of the rate over the last 256 beats and push the
 token-layer past 14,400 cycles. Each beat above 5 adds a cycle to the
 tail.
@@ -236,12 +245,32 @@ one sigmoid unit, and needs 28 cycles a channel, less than half the 64 it
 has during a value pass. It can therefore catch up after a stall. Its
 results are held for one group. The plan's second set would never be used,
 because a group's state write-back must precede the next group's state read
-anyway, and dropping it saves about 1,500 flip-flops. If the v-phase falls
-behind (because ``out_ready`` is held low), the projection waits at its next
-pass boundary, so that the k-phase of the next group never overwrites
-results that are still needed. This is the only flow-control rule between
-the recurrence and the projection. In that case the v-phase reads v back
-from the results memory instead of taking it from the dequantizer.
+anyway, and dropping it saves about 1,500 flip-flops.
+
+Two rules hold the projection at a pass boundary while the v-phase is
+behind (because ``out_ready`` is held low). With the v-phase on group g,
+the projection may finish group g + 1 and then waits before the receptance
+pass of group g + 2, so that no result still needed in the results memory
+is overwritten. The layer's last pass, the value pass of group 7, also
+waits until the v-phase has issued every channel of group 6. The k-phase
+of group 7 can start only then and takes about 224 cycles, so it runs
+during that pass as it does without a stall, and the tail after the last
+weight beat is the 29 cycles of the table above whenever ``out_ready`` is
+high from the last weight beat on. While the projection waits, the weight
+stream can still fill the buffer, which holds less than a pass, so the
+layer's last weight beats are accepted only after the wait. A wait at a
+pass boundary does not count in ``WEIGHT_STALLS``. After a stall the
+v-phase reads v back from the results memory instead of taking it from the
+dequantizer.
+
+For example, take ``out_ready`` low from the edge after a layer's output
+beat 10 (group 5) up to 14,302 cycles after its header, and high from then
+on. The v-phase then waits for output space in group 6, so the value pass
+of group 7 waits too. Once the stall ends, the v-phase finishes group 6,
+the last pass starts, and its last weight beat is accepted 511 cycles
+later. The layer's last output beat follows 29 cycles after that beat, and
+the layer takes 14,842 cycles from its header (run ``test=tail_stall`` of
+the flow-control bench, ``tests/flow_control_tb.sv``).
 
 The state write-back of a group is allowed or stopped as a whole, by the
 framing state at the group's first state word. With an empty state no state
@@ -848,15 +877,41 @@ the models read (``wkv_macro_pkg``).
        edge and no memory enabled, then both resets and a token-layer that
        continues the sequence from the state memories
 
-``signoff`` runs these on the RTL and on both netlists, measures coverage
-and mutants, and makes the equivalence, crossing, timing, layout and deck
-checks. The project's own scripts cover what it does not: a scan shift
-simulation through every chain, a four-state simulation in which no control
-output is unknown after reset and every register, read as the first access
-after each reset (both resets together and each alone), returns its known
-reset value, and the targets of the floorplan, clock tree,
-threshold-voltage mix, hold buffers and scaled IR drop. The block is flat,
-so no timing across a hierarchy is needed.
+A second testbench, ``wkv_flow_control_tb`` (``tests/flow_control_tb.sv``),
+drives sources that pause at the edges of a layer and checks two rules at
+every edge: while channel beats or parameter beats are due, a ready that
+was high without a transfer is still high, and every layer completes. It
+checks no values, which ``wkv_engine_tb`` does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - Content
+   * - ``act_gap``
+     - channel beats 0 to 2,046 at full rate, one idle cycle, then channel
+       beat 2,047 offered every other cycle
+   * - ``param_gap``
+     - parameter beats offered every other cycle after the reset, in each
+       phase (``+phase=0`` and ``+phase=1``)
+   * - ``tail_stall``
+     - four token-layers, each with ``out_ready`` low from the edge after
+       its output beat 10 until 14,151, 14,176, 14,240 or 14,302 cycles
+       after its header. Each tail must be at most 40 cycles.
+
+``signoff`` runs it in its coverage and mutant checks, where every run must
+pass, but not with the release bars, which take the main testbench alone.
+
+``signoff`` runs the main testbench on the RTL and on both netlists,
+measures coverage and mutants, and makes the equivalence, crossing, timing,
+layout and deck checks. The project's own scripts cover what it does not: a
+scan shift simulation through every chain, a four-state simulation in which
+no control output is unknown after reset and every register, read as the
+first access after each reset (both resets together and each alone),
+returns its known reset value, and the targets of the floorplan, clock
+tree, threshold-voltage mix, hold buffers and scaled IR drop. The block is
+flat, so no timing across a hierarchy is needed.
 
 No run checks the clock-gate rule above. A gate with its clock pin inverted
 would pulse in the low phase of ``clk``, and a lane's result register would

@@ -23,6 +23,7 @@ module wkv_backend (
   input  logic [63:0]  param_rd_data,
 
   output logic         proj_hold,
+  output logic         last_pass_hold,
   output logic [63:0]  out_data,
   output logic         out_valid,
   input  logic         out_ready,
@@ -159,6 +160,7 @@ module wkv_backend (
     .ctx_write_state     (ctx_write_state),
     .wb_allow            (wb_allow),
     .proj_hold           (proj_hold),
+    .last_pass_hold      (last_pass_hold),
     .value_valid         (value_valid),
     .value_matrix        (value_matrix),
     .value_group         (value_group),

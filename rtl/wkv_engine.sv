@@ -149,6 +149,7 @@ module wkv_engine (
     .clk               (group_clk[0]),
     .rst               (core_rst),
     .pause             (pause),
+    .act_valid         (act_valid),
     .act_ready         (act_ready),
     .expect_header     (expect_header),
     .beat_valid        (beat_valid),
@@ -225,6 +226,8 @@ module wkv_engine (
 
   // Projection
   logic         proj_hold;
+
+  logic         last_pass_hold;
   logic         pass_done;
   logic [255:0] pass_acc;
   logic [1:0]   pass_matrix;
@@ -240,6 +243,7 @@ module wkv_engine (
     .start           (inputs_written),
     .input_half      (ctx_half),
     .proj_hold       (proj_hold),
+    .last_pass_hold  (last_pass_hold),
     .weight_ready    (weight_ready),
     .weight_take     (weight_take),
     .weight_beat     (weight_beat),
@@ -301,6 +305,7 @@ module wkv_engine (
     .param_rd_addr   (param_rd_addr),
     .param_rd_data   (param_rd_data),
     .proj_hold       (proj_hold),
+    .last_pass_hold  (last_pass_hold),
     .out_data        (out_data),
     .out_valid       (out_valid),
     .out_ready       (out_ready),

@@ -14,6 +14,7 @@ module wkv_projection #(
   input  logic                  start,
   input  logic                  input_half,
   input  logic                  proj_hold,
+  input  logic                  last_pass_hold,
   input  logic                  weight_ready,
   output logic                  weight_take,
   input  logic [LANES*32-1:0]   weight_beat,
@@ -37,6 +38,7 @@ module wkv_projection #(
   logic [2:0] group;
   logic       beat_first;
   logic       beat_last;
+  logic       pass_held;
   logic       layer_last;
   logic [1:0] next_matrix;
   logic [2:0] next_group;
@@ -48,7 +50,8 @@ module wkv_projection #(
   assign next_group = (matrix == 2'd2) ? group + 3'd1 : group;
 
   // A held pass waits at its first beat, never inside a pass.
-  assign weight_take = running & weight_ready & !(beat_first & proj_hold);
+  assign pass_held = beat_first & (proj_hold | (layer_last & last_pass_hold));
+  assign weight_take = running & weight_ready & !pass_held;
 
   always_ff @(posedge clk_lo) begin
     if (rst) begin
@@ -75,7 +78,7 @@ module wkv_projection #(
     if (rst) begin
       weight_stall <= 1'b0;
     end else begin
-      weight_stall <= running & !weight_ready & !(beat_first & proj_hold);
+      weight_stall <= running & !weight_ready & !pass_held;
     end
   end
 

@@ -22,6 +22,7 @@ module wkv_recurrence (
   input  logic               ctx_write_state,
   input  logic               wb_allow,
   output logic               proj_hold,
+  output logic               last_pass_hold,
 
   input  logic               value_valid,
   input  logic [1:0]         value_matrix,
@@ -100,6 +101,17 @@ module wkv_recurrence (
       proj_hold <= 1'b0;
     end else begin
       proj_hold <= 6'(pass_count) >= 6'(v_group) * 6'd3 + 6'd5;
+    end
+  end
+
+  // The layer's last v pass also waits until the v-phase has issued group 6.
+  // The k-phase of group 7 then runs during that pass, as without a stall,
+  // and the tail after the last weight beat stays as planned.
+  always_ff @(posedge value_phase_clk) begin
+    if (rst) begin
+      last_pass_hold <= 1'b1;
+    end else begin
+      last_pass_hold <= v_group < 4'd7;
     end
   end
 

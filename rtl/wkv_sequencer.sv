@@ -7,6 +7,7 @@ module wkv_sequencer (
   input  logic        clk,
   input  logic        rst,
   input  logic        pause,
+  input  logic        act_valid,
   output logic        act_ready,
   output logic        expect_header,
   input  logic        beat_valid,
@@ -68,14 +69,18 @@ module wkv_sequencer (
     endcase
   end
 
-  // act_ready is a register, so it falls a cycle ahead of the last channel
-  // beat whenever that beat could be accepted now. If it was not, act_ready
-  // rises again for one more cycle.
+  // A beat reaches the count a cycle after its transfer, so act_ready looks
+  // at the port's act_valid to fall right after the transfer of the last
+  // channel beat, and only then. This puts act_valid through two gates into
+  // the act_ready register, well inside the activation input budget.
+  logic last_beat_taken;
+
+  assign last_beat_taken = act_ready & act_valid & (channels_next == CHANNEL_BEATS - 12'd1);
+
   always_comb begin
     case (state)
       WAIT_HEADER: act_ready_next = layer_begin | !pause;
-      CHANNELS: act_ready_next = (channels_next != CHANNEL_BEATS)
-                               & !(act_ready & (channels_next == CHANNEL_BEATS - 12'd1));
+      CHANNELS: act_ready_next = (channels_next != CHANNEL_BEATS) & !last_beat_taken;
       default: act_ready_next = layer_end & !pause;
     endcase
   end

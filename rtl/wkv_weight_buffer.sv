@@ -443,23 +443,30 @@ module wkv_weight_buffer #(
 
   // Flow control
   // A beat is counted from the ingress register until it is taken. The
-  // acceptance in the next cycle is granted only if it fits even when this
-  // cycle's acceptance happens, so wgt_tready needs nothing from the port.
+  // acceptance in the next cycle is granted only if it fits after this
+  // cycle's acceptance, and a beat taken now that turns out to be a parameter
+  // beat blocks the port for the three cycles of its writes. Both look at the
+  // port's wgt_tvalid, so that wgt_tready never falls without a transfer
+  // while the engine waits for a beat. wgt_tvalid only selects between terms
+  // computed from registers, two gates ahead of the wgt_tready register.
   logic [8:0] held;
-  logic [8:0] held_bound;
+  logic [8:0] held_now;
+  logic [8:0] beat_limit;
   logic       tail_region;
+  logic       taken;
   logic       room_next;
   logic       in_keeps;
   logic       param_next;
 
-  assign held_bound = held + 9'(beat_in) + 9'(wgt_tready);
-  assign room_next = held_bound < (tail_region ? 9'(TAIL_BEATS) : CAPACITY);
+  assign taken = wgt_tready & wgt_tvalid;
+  assign held_now = held + 9'(beat_in);
+  assign beat_limit = tail_region ? 9'(TAIL_BEATS) : CAPACITY;
+  assign room_next = taken ? (held_now + 9'd1 < beat_limit) : (held_now < beat_limit);
 
   // A kept beat blocks the port unless it is a parameter beat writing its
-  // last word next cycle. A beat accepted now that turns out to be a
-  // parameter beat blocks the port for the three cycles of its writes.
+  // last word next cycle.
   assign in_keeps = in_valid & !in_consumed & !(param_beat & (param_word == 2'd2));
-  assign param_next = wgt_tready & (phase_next == NORMAL) & (index_next < PARAM_BEATS);
+  assign param_next = taken & (phase_next == NORMAL) & (index_next < PARAM_BEATS);
 
   always_ff @(posedge clk_lo) begin
     if (rst) begin

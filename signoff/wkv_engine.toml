@@ -188,3 +188,12 @@ patch = "tests/cases/flow_sdc_no_tlast_delay.patch"
 needs = ["build/flow/5_scan.odb"]
 command = "CHECK_DB=build/flow/5_scan.odb CHECK_SDC=constraints/flow.sdc CHECK_SCAN_ENABLE=X openroad -exit -no_init scripts/check_flow.tcl"
 says = "missing set_input_delay. wgt_tlast"
+
+# Flow control at the edges of a layer: a pause before the last channel
+# beat, parameter beats offered every other cycle in either phase, and the
+# tail after output stalls that end shortly before the last weight beat
+[[extra_bench]]
+top = "wkv_flow_control_tb"
+files = ["tests/flow_control_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=act_gap", "+test=param_gap +phase=0", "+test=param_gap +phase=1", "+test=tail_stall"]

@@ -179,6 +179,17 @@ full `signoff` run plants six of those inputs again.
 
 Open for release 1.1, on the pending list (`signoff/pending`):
 
+- three flow-control faults mended in the RTL after run 15: `act_ready`
+  fell for a cycle before the last channel beat whether or not a beat was
+  taken, `wgt_tready` did the same while a parameter beat was due, so a
+  source that paused in step with it was never served, and the layer's
+  last value pass could run while the v-phase was a group behind, which
+  gave tails of up to 213 cycles after an output stall. The new bench
+  `tests/flow_control_tb.sv` fails on the old RTL in all four of its runs
+  and passes on the new one, as does the main testbench. No layout run has
+  been made of the mended RTL yet, so every figure below is of the RTL
+  before it;
+
 - the clock slew at TT: 60.4 ps at four pins of one leaf in run 14,
   against 60 ps. The tree stage of 19011e1 splits that leaf (run 15's
   tree stage: 3 leaves split, 9 buffers added), but run 15 stopped in
@@ -243,7 +254,7 @@ The block is flat, so no flat-timing check across a hierarchy applies.
 | `doc/` | specification (`plan.rst`, `interface.rst`, `arithmetic.rst`), the review table (`design_review.rst`) and the integration notes (`integration.rst`) |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | testbench `wkv_engine_tb`, reference model `wkv_model_pkg`, macro models |
-| `tests/` | the four-state reset check's and scan shift's benches, and `cases/`, the deliberately broken inputs that the own checks were seen to fail on |
+| `tests/` | the flow-control bench, the four-state reset check's and scan shift's benches, and `cases/`, the deliberately broken inputs that the own checks were seen to fail on |
 | `constraints/` | `func.sdc` and `shift.sdc` for sign-off, `flow.sdc` for the flow |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the hand-off views |
 | `scripts/` | the project's own checks and the run records' maps |
