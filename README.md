@@ -177,7 +177,9 @@ finds no memory enabled in shift. Each own check has been seen to fail on
 a bad input (`runs/check_faults.rst` and the records it names), and every
 full `signoff` run plants six of those inputs again.
 
-Open for release 1.1, on the pending list (`signoff/pending`):
+Open for release 1.1. The pending list (`signoff/pending`) is emptied at
+the commit that run 16 signs off, so that its sign-off judges every item
+below; each stays open until a run passes it:
 
 - three flow-control faults mended in the RTL after run 15: `act_ready`
   fell for a cycle before the last channel beat whether or not a beat was
