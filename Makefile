@@ -111,10 +111,12 @@ xcheck:
 
 CHECK_STAGE := 7_cts
 check-clock: $(FLOW)/$(CHECK_STAGE).odb
+	status=0; \
 	for mode in func shift; do for corner in slow fast; do \
-	  CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_DB=$< $(OPENROAD) scripts/clock_report.tcl || exit 1; \
-	done; done
-	CHECK_DB=$< $(OPENROAD) scripts/hold_buffers.tcl
+	  CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_DB=$< $(OPENROAD) scripts/clock_report.tcl || status=1; \
+	done; done; \
+	CHECK_DB=$< $(OPENROAD) scripts/hold_buffers.tcl || status=1; \
+	exit $$status
 
 scan-shift: $(FLOW)/5_scan.odb
 	bash scripts/scan_shift.sh $(FLOW)/5_scan.odb

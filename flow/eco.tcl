@@ -146,6 +146,136 @@ set misses [list setup [worst_slack -max] hold [worst_slack -min] \
   slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]]
 puts "ECO: routed misses $misses"
 global_route -start_incremental
+
+# Clock tree on routed parasitics
+# The tree stage balances on placement estimates. In run 16 the routed tree
+# clocked the output packer's branch 20 ps after every other sink (350.9 ps
+# at SS, over the 350 ps limit), a parameter memory's write clock 6 ps
+# before the next sink (skew 105.5 ps), and a skew-window BUFx2 drove eight
+# flops at 62 ps of slew at TT. Three steps mend such cases here: a branch
+# buffer above sinks later than 335 ps is hung one buffer higher up the
+# tree, sinks more than 76 ps before the latest then get a delay cell in
+# front of their leaf buffer (a macro pin in front of its own clock
+# buffer), and a clock buffer whose sinks see more than 85 ps at SS, about
+# 57 ps at TT, is sized up.
+proc clock_arrival {iterm} {
+  get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise
+}
+proc input_arrival {inst} {
+  get_property [get_pins [$inst getName]/A] arrival_max_rise
+}
+proc net_driver {iterm} {
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  $driver getInst
+}
+
+set clock_sinks {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
+        lappend clock_sinks $iterm
+      }
+    }
+  } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+    set iterm [$inst findITerm CLK]
+    if {$iterm ne "NULL" && [clock_group $iterm] >= 0} {
+      lappend clock_sinks $iterm
+    }
+  }
+}
+set sink_arrival {}
+foreach iterm $clock_sinks {
+  dict set sink_arrival $iterm [clock_arrival $iterm]
+}
+
+set late_limit 335.0
+set pulled {}
+dict for {iterm arrival} $sink_arrival {
+  set leaf [net_driver $iterm]
+  if {$arrival <= $late_limit || $leaf eq "" || [$leaf findITerm A] eq "NULL"} {
+    continue
+  }
+  set branch [net_driver [$leaf findITerm A]]
+  if {$branch eq "" || ![string match BUF* [[$branch getMaster] getName]] || [dict exists $pulled $branch]} {
+    continue
+  }
+  set above [net_driver [$branch findITerm A]]
+  if {$above eq "" || ![string match BUF* [[$above getMaster] getName]]} {
+    puts "ECO: [$branch getName] above late sinks has no buffer above it"
+    continue
+  }
+  set gain [expr {[input_arrival $branch] - [input_arrival $above]}]
+  set input [$branch findITerm A]
+  set old_net [$input getNet]
+  set new_net [[$above findITerm A] getNet]
+  $input disconnect
+  $input connect $new_net
+  dict set moved_nets [$old_net getName] $old_net
+  dict set moved_nets [$new_net getName] $new_net
+  dict set pulled $branch $gain
+  puts [format "ECO: %s hung above %s, about %.1f ps earlier" [$branch getName] [$above getName] $gain]
+}
+
+# Latest sink once the pulled branches are counted earlier
+set latest 0.0
+dict for {iterm arrival} $sink_arrival {
+  set leaf [net_driver $iterm]
+  if {$leaf ne "" && [$leaf findITerm A] ne "NULL"} {
+    set branch [net_driver [$leaf findITerm A]]
+    if {$branch ne "" && [dict exists $pulled $branch]} {
+      set arrival [expr {$arrival - [dict get $pulled $branch]}]
+      dict set sink_arrival $iterm $arrival
+    }
+  }
+  set latest [expr {max($latest, $arrival)}]
+}
+
+set window 76.0
+set delayed {}
+dict for {iterm arrival} $sink_arrival {
+  set leaf [net_driver $iterm]
+  if {$arrival >= $latest - $window || $leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} {
+    continue
+  }
+  if {![dict exists $delayed $leaf] || $arrival < [dict get $delayed $leaf]} {
+    dict set delayed $leaf $arrival
+  }
+}
+set delay_count 0
+dict for {leaf arrival} $delayed {
+  incr delay_count
+  buffer_loads [list [$leaf findITerm A]] BUFx2_ASAP7_75t_L clkeco_delay_$delay_count clknet_eco_delay_$delay_count
+  puts [format "ECO: delay cell before %s, whose earliest sink is at %.1f ps, latest %.1f ps" [$leaf getName] $arrival $latest]
+}
+
+array set larger {
+  BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L
+  BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R
+  BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
+  BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R
+}
+set resized {}
+foreach iterm $clock_sinks {
+  set driver [net_driver $iterm]
+  if {$driver eq "" || [dict exists $resized $driver]} {
+    continue
+  }
+  set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+  set master [[$driver getMaster] getName]
+  if {$slew <= 85.0 || ![info exists larger($master)]} {
+    continue
+  }
+  $driver swapMaster [[ord::get_db] findMaster $larger($master)]
+  dict set resized $driver $master
+  puts [format "ECO: %s from %s to %s, sink slew %.1f ps" [$driver getName] $master $larger($master) $slew]
+}
+puts "ECO: clock tree: [dict size $pulled] branches hung higher, $delay_count delay cells, [dict size $resized] buffers sized up"
+
 if {[dict get $misses slew] > 0 || [dict get $misses capacitance] > 0} {
   repair_design
 }

@@ -188,9 +188,16 @@ below; each stays open until a run passes it:
   last value pass could run while the v-phase was a group behind, which
   gave tails of up to 213 cycles after an output stall. The new bench
   `tests/flow_control_tb.sv` fails on the old RTL in all four of its runs
-  and passes on the new one, as does the main testbench. No layout run has
-  been made of the mended RTL yet, so every figure below is of the RTL
-  before it;
+  and passes on the new one, as does the main testbench. Run 16 took the
+  mended RTL to GDS in a clean clone (signed off at 963910f with
+  `--record`): 28 checks passed, setup +31.8 ps, hold +0.23 ps, standard
+  cells 18.04 mW, and `clocks` failed. The routed tree clocked the output
+  packer's branch at 350.9 ps at SS (insertion limit 350, skew 105.5 ps
+  against 80, the packer's port registers 60.3 ps from the ports' mean
+  against 55.6) and one skew-window buffer drove eight flops at 62.2 ps
+  of slew at TT. The ECO stage now mends such a tree on the routed
+  extraction (`flow/eco.tcl`, section "Clock tree on routed parasitics");
+  its run has not ended. The figures below are of run 14;
 
 - the clock slew at TT: 60.4 ps at four pins of one leaf in run 14,
   against 60 ps. The tree stage of 19011e1 splits that leaf (run 15's
