@@ -272,6 +272,24 @@ changing. The records below give the causes and fixes.
      - 0 (routing)
      - 0 (router)
      - not measured
+   * - 16
+     - clean clone, RTL of 7612882, sign-off at 963910f (``--record``)
+     - GDS, sign-off failed ``clocks``
+     - +31.8
+     - 0
+     - +0.23
+     - 0 (routing)
+     - 0
+     - 24,987 (tree stage); 9,569 cells in sign-off
+   * - 16 ECO
+     - run 16's routed database, ECO stage of c062b58 (``--record``)
+     - GDS, sign-off failed ``slack`` (hold)
+     - +12.6
+     - 0
+     - -2.9 (func, FF)
+     - 0 (routing)
+     - 0
+     - 9,570 cells in sign-off
 
 Overflow is the global placer's final density overflow (0.0995 in run 5,
 where global placement ended at +21 ps), or the global router's where the
@@ -325,3 +343,6 @@ Records:
   each unit gate, and run 14 to GDS and sign-off with ``--record``
 - run15_release.rst: the release attempt of 1.1 in a clean clone of
   commit 19011e1, its stages and the ECO route that stopped it
+- run16_flow_control.rst: run 16, the flow-control RTL to GDS, the routed
+  clock tree's failures, the ECO stage that mends the tree, and the hold
+  miss that its second route left

@@ -10,7 +10,7 @@ the receptance-gated results out in BF16. It is one flat block in ASAP7 at
 900 MHz with 13 SRAM macros, staggered-shift scan and clock gating of the
 registers that hold.
 
-![Routed gated design, run 14](runs/final_run14.png)
+![Routed design, run 16](runs/final_run16.png)
 
 **Release 1.0.1** is commit 48e6243, and the design is **signed off**.
 Run 11 is its release run: `make signoff SIGNOFF_FLAGS=--release` in a
@@ -19,40 +19,26 @@ clean clone of 48e6243 beside the project, with an empty build folder, on
 and nothing open, and every one of the project's own checks passed
 (`runs/run11_release.rst`).
 
-**Release 1.1, clock gating, is not released.** Run 14, `make signoff
-SIGNOFF_FLAGS=--record` from a clean clone of commit 65c51a3 (its ECO stage
-rerun at de260e5), reached the GDS and the hand-off views, and every one of
-the project's own checks passed. The standard cells take 18.38 mW of the
-functional workload, against the goal of 19.0 mW and 24.21 mW in 1.0.1.
-Its sign-off passed 25 checks, among them every one that run 12 had failed
-(power and die goals, crossings, `rtl`, and the shift workload), and failed
-two new ones: `clocks`, with four clock pins at 60.4 ps of slew at TT
-against 60 ps, all on one builder leaf that spans 117 um, and `faults`,
-where one planted fault's patch no longer applied to the memory wrapper
-(`runs/run14_gated.rst`). Commit 19011e1 splits every clock leaf wider
-than 50 um, updates the patch (the `faults` check then passed 6 of 6 on
-run 14's database), empties the pending list and renews `runs/signoff.csv`
-from run 14.
-
-Run 15, the release run at 19011e1, stopped in the ECO stage. The flow's
-extraction showed two nets over their slew limit, the repair added three
-buffers, legalization moved cells by 89 um in all, and the detailed route
-of the 250 touched nets stopped on DRT-1231 (a pin without access point)
-on an untouched net, as run 14's ECO route had (`runs/run15_release.rst`).
-The ECO stage's route now removes every signal wire and routes again from
-the global-route guides, which routed run 15's ECO clean in a trial. No
-clean run has used it yet, so release 1.1 has no sign-off, and
-`signoff/pending` lists what is open.
-
-The figures below are run 14's, the last full run of the gated design, and
-`runs/final_run14.png` is its layout.
+**Release 1.1, clock gating, is not released and not signed off.** Its
+latest full run is run 16 (`runs/run16_flow_control.rst`): the RTL with
+the flow-control mends of 7612882, taken to GDS in a clean clone with an
+empty build folder, and signed off at commit c062b58 with
+`make signoff SIGNOFF_FLAGS=--record`, whose ECO stage mends the routed
+clock tree. Every one of the project's own checks passed, and `signoff`
+passed every check but one: hold in the functional mode at FF misses by
+2.9 ps at one input memory's address pin (`signoff/pending`). The
+standard cells take 18.0 mW of the functional workload, against the
+goal of 19.0 mW and 24.21 mW in 1.0.1. The figures below are run 16's,
+and `runs/final_run16.png` is its layout.
 
 ## Release 1.1: what changes since 1.0.1
 
 Release 1.1 gates the clocks of the registers that hold, to lower the
 standard-cell power of the functional workload from 24.21 mW to at most
-19.0 mW. The ports, their timing and every value seen at them are those of
-1.0, and the testbench is 1.0's, unchanged.
+19.0 mW. The ports and their timing are those of 1.0, and so is every
+value seen at them but where the flow-control mends below change what
+1.0 did wrong. The testbench is 1.0's, unchanged, and new checks are in
+new files.
 
 - RTL: 108 unit clock gates beside the 13 of 1.0 (the recurrence's k-phase
   steps and hold slots, the v-phase and dequantizer stages, the weight
@@ -64,14 +50,27 @@ standard-cell power of the functional workload from 24.21 mW to at most
   and every memory's enables are held low while the core is in reset, so
   scan data cannot write a memory at the first functional edge (case G7).
 - Clock tree: each unit gate stands at its registers' centre and drives one
-  level of BUFx8 leaves (112 of 117 gates), a register left on a branch net
+  level of BUFx8 leaves (113 of 117 gates in run 16), a register left on a branch net
   moves to a leaf, a leaf wider than 50 um is split, and the `scan_en`
   tree's leaves drive the scan flops' SE pins alone
   (`runs/tree_gated_trials.rst`, `runs/run14_gated.rst`).
-- ECO stage: a hold miss on the routed database is first mended by slower
-  threshold voltages on its own path, which moves no wire. Where the ECO
-  changes nets, every wire is routed again from the global-route guides
-  (one trial, `runs/run15_release.rst`).
+- Flow control (7612882): `act_ready` stays high from the header until
+  the last channel beat is taken, `wgt_tready` falls after a parameter
+  beat only when one was taken, and the layer's last value pass waits
+  until the v-phase has issued group 6, so that the tail after an output
+  stall stays at 29 cycles. `act_valid` and `wgt_tvalid` now pass through
+  two gates into the ready registers (`doc/interface.rst`, `doc/plan.rst`
+  sections "Weight buffer" and "Recurrence", review rows R9 and S3). The
+  bench `tests/flow_control_tb.sv` fails on the RTL before the mends in
+  all four runs and passes after them.
+- ECO stage: on the routed extraction, a branch buffer above clock sinks
+  later than 335 ps is hung one buffer higher, sinks more than 76 ps
+  before the latest get a delay cell, and a clock buffer whose sinks see
+  more than 85 ps of slew at SS is sized up (run 16). A hold miss is
+  first mended by slower threshold voltages on its own path, which moves
+  no wire. Where the ECO changes nets, every wire is routed again from
+  the global-route guides, which routed clean twice in run 16 (41.6 and
+  45.7 minutes).
 - Sign-off: the functional configuration has a goal of at most 19.0 mW on
   `power_mw - macro_power_mw`. The outline is release 1.0's.
 
@@ -81,30 +80,31 @@ threads in its run 11, `runs/run11_release.rst`).
 
 ## Targets and results
 
-Figures of the gated design from run 14 (`runs/run14_gated.rst`) beside
-release 1.0.1's release run 11. Status is run 14's.
+Figures of run 16 (`runs/run16_flow_control.rst`), the flow-control RTL
+with the ECO stage of c062b58, beside release 1.0.1's release run 11.
+Status is run 16's.
 
-| Target | Specification | Gated design (run 14) | Release 1.0.1 (run 11) | Where | Status |
+| Target | Specification | Run 16 | Release 1.0.1 (run 11) | Where | Status |
 |---|---|---|---|---|---|
-| standard-cell power, functional workload | at most 19.0 mW (goal of 1.1) | 18.38 mW | 24.21 mW | signoff goals | met |
+| standard-cell power, functional workload | at most 19.0 mW (goal of 1.1) | 18.04 mW | 24.21 mW | signoff goals | met |
 | token-layer, weight stream never stalling | at most 14,400 cycles | 14,370 | 14,370 | signoff goals (bench `test=workload`) | met |
-| tail, last weight beat to last output beat | at most 40 cycles | 29 | 29 | signoff goals (bench `test=workload`) | met |
-| core clock at SS, 0.63 V, 100 C | 1,111 ps | +20.3 ps | +32.6 ps | signoff slack | met |
-| hold at FF (and SS), both modes | no violation | +5.95 ps | +6.7 ps | signoff slack | met |
-| slew, capacitance | at most 320 ps | 292.2 ps worst at SS, 0 pins over | 304.6 ps | signoff electrical | met |
-| clock slew at TT | at most 60 ps | 60.4 ps at 4 of 9,236 pins (one leaf) | met | signoff clocks | not met, fix in 19011e1 |
-| clock insertion, both modes | at most 350 ps | 341.3 ps at SS, 208.9 ps at FF | 292.5 ps, 170.9 ps | `scripts/clock_report.tcl` | met |
-| clock skew, both modes | at most 80 ps | 70.7 ps in func, 56.5 to 65.0 ps on the shift clocks at SS | 66.9 ps, 41.2 to 54.1 ps | `scripts/clock_report.tcl` | met |
-| macro clock ahead of its registers (plan) | 20 to 40 ps | 7 of 16 | 2 of 16 | `scripts/clock_report.tcl` | not met, see `doc/plan.rst` |
-| SLVT share | at most 35% of cells | 1.5% (1,032 of 70,279) | 1.2% | `scripts/check_floorplan.tcl` | met |
-| hold buffers | under 10% of cell area | 6.93% (9,143) | 5.39% (7,412) | `scripts/hold_buffers.tcl` | met |
-| outline | 1.5:1 at 52% utilization (1.1: 51 to 53% routed); die 49,600 to 51,000 um2, aspect 1.48 to 1.52 | die 274.37 x 183.60 um (50,375 um2, 1.494), core 272.2 x 181.4 um (1.500), 51.3% routed | the same die, 52.1% | `scripts/check_floorplan.tcl` and signoff goals | met |
+| tail, last weight beat to last output beat | at most 40 cycles | 29, and 29 after output stalls that end 39 to 190 cycles before the last weight beat | 29 (up to 213 after such stalls) | signoff goals, bench `tests/flow_control_tb.sv` | met |
+| core clock at SS, 0.63 V, 100 C | 1,111 ps | +12.6 ps | +32.6 ps | signoff slack | met |
+| hold at FF (and SS), both modes | no violation | -2.9 ps at one input memory's address pin in func at FF; shift +4.7 ps | +6.7 ps | signoff slack | not met |
+| slew, capacitance | at most 320 ps | 297.2 ps worst at SS, 0 pins over | 304.6 ps | signoff electrical | met |
+| clock slew at TT | at most 60 ps | 42.6 ps | met | signoff clocks | met |
+| clock insertion, both modes | at most 350 ps | 328.9 ps at SS, 195.7 ps at FF | 292.5 ps, 170.9 ps | `scripts/clock_report.tcl` | met |
+| clock skew, both modes | at most 80 ps | 76.0 ps in func, 36.6 to 65.0 ps on the shift clocks at SS | 66.9 ps, 41.2 to 54.1 ps | `scripts/clock_report.tcl` | met |
+| macro clock ahead of its registers (plan) | 20 to 40 ps | 4 of 16 | 2 of 16 | `scripts/clock_report.tcl` | not met, see `doc/plan.rst` |
+| SLVT share | at most 35% of cells | 1.6% (1,126 of 69,444) | 1.2% | `scripts/check_floorplan.tcl` | met |
+| hold buffers | under 10% of cell area | 6.53% (8,577) | 5.39% (7,412) | `scripts/hold_buffers.tcl` | met |
+| outline | 1.5:1 at 52% utilization (1.1: 51 to 53% routed); die 49,600 to 51,000 um2, aspect 1.48 to 1.52 | die 274.37 x 183.60 um (50,375 um2, 1.494), core 272.2 x 181.4 um (1.500), 51.2% routed | the same die, 52.1% | `scripts/check_floorplan.tcl` and signoff goals | met |
 | pin sides, macro orientation | as specified | as specified | as specified | `scripts/check_floorplan.tcl`, `scripts/abstract_report.tcl` | met |
 | scan | 16 chains in four groups | 16 chains (520 to 635 flops), all shift on the final netlist | the same | `scripts/scan_shift.sh` | met |
 | signal layers | M1 to M7 | M2 to M7, 0 opens, shorts or violations | the same | signoff routing | met |
-| static IR drop, both modes | at most 3% at 1.25 times the heavier workload | func 76.45 mW: VDD 1.38%, VSS 1.69%; shift 13.23 mW: 0.18%, 0.21%; scaled 2.12% | func VDD 1.39%, VSS 1.70%; shift 0.18%, 0.21%; scaled 2.13% | signoff ir, `scripts/ir_scaled.tcl` | met |
+| static IR drop, both modes | at most 3% at 1.25 times the heavier workload | func 76.12 mW: VDD 1.38%, VSS 1.69%; shift 13.09 mW: 0.18%, 0.21%; scaled 2.12% | func VDD 1.39%, VSS 1.70%; shift 0.18%, 0.21%; scaled 2.13% | signoff ir, `scripts/ir_scaled.tcl` | met |
 | DRC, LVS | no class of error beyond a stock block's | 0 violations, LVS passed | 0 violations, LVS passed | signoff drc and lvs | met |
-| size | about 51,000 placed cells | 70,279 placed cells, 56,817 in signoff's count | 74,008 placed | `scripts/check_floorplan.tcl`, signoff size | 38% over the placed estimate |
+| size | about 51,000 placed cells | 69,444 placed cells, 56,990 in signoff's count | 74,008 placed | `scripts/check_floorplan.tcl`, signoff size | 36% over the placed estimate |
 
 ## Power
 
@@ -117,13 +117,13 @@ standard cells and the specification's SRAM figures alone
 
 | Workload | Release | Sign-off figure | At the specification's SRAM figures | Standard cells | Kit models' macros | Specification's SRAM figures | Run |
 |---|---|---|---|---|---|---|---|
-| functional, sustained projection | 1.1 (run 14) | 76.45 mW | 35.78 mW | 18.38 mW | 40.68 mW | 17.40 mW | 14 |
+| functional, sustained projection | 1.1 (run 16) | 76.12 mW | 35.44 mW | 18.04 mW | 40.68 mW | 17.40 mW | 16 |
 | functional, sustained projection | 1.0.1 | 82.28 mW | 41.61 mW | 24.21 mW | 40.68 mW | 17.40 mW | 11 |
-| shift, half the scan flops toggling | 1.1 (run 14) | 13.23 mW | 7.24 mW | 6.59 mW | 5.99 mW | 0.65 mW | 14 |
+| shift, half the scan flops toggling | 1.1 (run 16) | 13.09 mW | 7.11 mW | 6.46 mW | 5.99 mW | 0.65 mW | 16 |
 | shift, half the scan flops toggling | 1.0.1 | 13.10 mW | 7.11 mW | 6.46 mW | 5.99 mW | 0.65 mW | 11 |
 
-In run 14 the functional workload's standard cells split into flops
-5.93, clock tree 4.67 and logic 7.77 mW (10.23, 5.96 and 8.02 mW in
+In run 16 the functional workload's standard cells split into flops
+5.94, clock tree 4.62 and logic 7.48 mW (10.23, 5.96 and 8.02 mW in
 1.0.1).
 
 The kit models give each register file 4.84 mW against the
@@ -156,90 +156,75 @@ register port, power and what is an estimate.
 Release 1.0.1 is closed: every check of `signoff --release` and every own
 check passed in run 11 (`runs/run11_release.rst`).
 
-For release 1.1 the following passed in run 14, on a database that is the
-release candidate's but for the split of wide clock leaves: the
-specification (`doc/`, with the section "Clock gating" and review cases
-G1 to G7), the gated RTL at LANES = 8, the testbench of 1.0 unchanged (15
-of 15 runs on the RTL and the netlists), coverage (lines 99.11%, branches
-98.32%), mutants (30 of 30 caught, 20 of 20 in control), equivalence, the
-`rtl` check (with the constant registers listed under `[[retimed]]`),
-LVS, DRC, crossings (`scan_en` found under its static entry at the root
-and unit gates, the memory enables and the core reset synchronizer),
-setup and hold in both modes at every corner, slew and capacitance, port
-skew, the outline, static IR drop of both rails in both workloads, the
-standard-cell power goal, and the project's own checks on the final
-database: clock insertion and skew in both modes and corners, hold
-buffers, SLVT share, floorplan and pin sides, the abstract's pins and
-supplies, the timing models against the block (within 2.0 ps at SS), the
+For release 1.1 the following passed in run 16, on the flow-control RTL
+and the ECO stage of c062b58: the specification (`doc/`, with the sections
+"Clock gating", "Weight buffer" and "Recurrence", and review cases G1 to
+G7, R9 and S3), the RTL at LANES = 8, the testbench of 1.0 unchanged (15
+of 15 runs on the RTL and the netlists), the flow-control bench (4 of 4
+runs, within the coverage and mutant checks), coverage (lines 99.27%,
+branches 98.71% with both benches, 99.1% and 98.3% with the main one
+alone), mutants (29 of 30 caught, survivor below, and 20 of 20 in
+control),
+equivalence, the `rtl` check (with the constant registers listed under
+`[[retimed]]`), LVS, DRC, crossings, setup in both modes at every corner,
+hold in shift and at SS, slew and capacitance, the clock tree's slew,
+port skew and propagation, the outline, static IR drop of both rails in
+the functional workload, the standard-cell power goal, and the project's
+own checks on the final database: clock insertion and skew in both modes
+and corners, hold buffers, SLVT share, floorplan and pin sides, the
+abstract's pins and supplies, the timing models against the block, the
 four-state reset check, which reads every register in the first access
 after each reset, and the scan shift through all 16 chains, which also
 finds no memory enabled in shift. Each own check has been seen to fail on
 a bad input (`runs/check_faults.rst` and the records it names), and every
 full `signoff` run plants six of those inputs again.
 
-Open for release 1.1. The pending list (`signoff/pending`) is emptied at
-the commit that run 16 signs off, so that its sign-off judges every item
-below; each stays open until a run passes it:
+Open for release 1.1, on the pending list (`signoff/pending`):
 
-- three flow-control faults mended in the RTL after run 15: `act_ready`
-  fell for a cycle before the last channel beat whether or not a beat was
-  taken, `wgt_tready` did the same while a parameter beat was due, so a
-  source that paused in step with it was never served, and the layer's
-  last value pass could run while the v-phase was a group behind, which
-  gave tails of up to 213 cycles after an output stall. The new bench
-  `tests/flow_control_tb.sv` fails on the old RTL in all four of its runs
-  and passes on the new one, as does the main testbench. Run 16 took the
-  mended RTL to GDS in a clean clone (signed off at 963910f with
-  `--record`): 28 checks passed, setup +31.8 ps, hold +0.23 ps, standard
-  cells 18.04 mW, and `clocks` failed. The routed tree clocked the output
-  packer's branch at 350.9 ps at SS (insertion limit 350, skew 105.5 ps
-  against 80, the packer's port registers 60.3 ps from the ports' mean
-  against 55.6) and one skew-window buffer drove eight flops at 62.2 ps
-  of slew at TT. The ECO stage now mends such a tree on the routed
-  extraction (`flow/eco.tcl`, section "Clock tree on routed parasitics");
-  its run has not ended. The figures below are of run 14;
+- hold in the functional mode at FF: -2.9 ps from
+  `u_projection.input_read_addr[6]` to input memory 2's `addr_in[6]`, the
+  only miss of 20,685 endpoints. The ECO's own round saw none, and the
+  miss came with the second route from the guides, which lays every wire
+  again. Every cell on the path is already RVT, so no threshold-voltage
+  swap can mend it; a hold buffer and a route of its net can. A second
+  round of threshold-voltage swaps after the ECO route was tried on run
+  16's database outside the flow: it improved two scan-path misses that
+  only the flow's constraints time (one of them still short by 2.0 ps),
+  and left this one as it was
+  (`runs/run16_flow_control.rst`).
 
-- the clock slew at TT: 60.4 ps at four pins of one leaf in run 14,
-  against 60 ps. The tree stage of 19011e1 splits that leaf (run 15's
-  tree stage: 3 leaves split, 9 buffers added), but run 15 stopped in
-  its ECO stage, so the fix has no sign-off figure;
-- the ECO stage's route: in runs 14 and 15 the detailed route of the ECO's
-  changes, routed around the existing wires, stopped on DRT-1231 on an
-  untouched net, so `make signoff` at 19011e1 ends without a GDS. The
-  ECO route now removes every signal wire and routes again from the
-  global-route guides, which takes about a whole detailed route. In a
-  trial on run 15's database it routed clean in 41 minutes, with +29.1 ps
-  of setup and +4.7 ps of hold in the flow's extraction; the sign-off of
-  that trial had not ended, and no clean run has used it yet. The ECO
-  stage mends hold misses by threshold voltage first, which needs no
-  route;
-- the release run itself, `make signoff SIGNOFF_FLAGS=--release` in a clean
-  clone, which has not passed for 1.1. `runs/signoff.csv` was written by
-  run 14 (`--record`). The release commit will differ from run 14 by the
-  split leaves and whatever the ECO stage changes, and the record check
-  then compares within its 2%; a record written at the release commit
-  itself has not been made.
+The release run, `make signoff SIGNOFF_FLAGS=--release` in a clean clone,
+has not been made for 1.1, since the miss above stands. `runs/signoff.csv`
+was written by run 16's second sign-off (`--record`, at c062b58).
 
 What stays open, with nothing on the pending list, since none of it is a
 sign-off check or a target of the specification:
 
-- the plan's macro clock offsets: 7 of 16 pins 20 to 40 ps ahead of their
-  registers (2 of 16 in 1.0.1), after three tap rules; the 80 ps skew
-  limit, which counts the macro pins, leaves no room for the rest while the
-  launching registers arrive 40 to 50 ps before the latest sink. Hold at
-  every macro input is met (`doc/plan.rst`, section "Clocks, resets and
-  modes");
-- detailed routing is most of the flow's time (42.5 minutes in run 14),
+- the plan's macro clock offsets: 4 of 16 pins 20 to 40 ps ahead of their
+  registers in run 16 (2 of 16 in 1.0.1), after three tap rules; the 80 ps
+  skew limit, which counts the macro pins, leaves no room for the rest
+  while the launching registers arrive 40 to 50 ps before the latest sink.
+  Input memory 2's clock comes 7.2 ps after its launching registers, which
+  is where the hold miss above lies (`doc/plan.rst`, section "Clocks,
+  resets and modes");
+- the ECO stage costs a whole detailed route whenever it changes a net
+  (41.6 and 45.7 minutes in run 16), since the router has no incremental
+  mode that served here. Why the route around the existing wires stopped on
+  DRT-1231 in runs 14 and 15 was not found (`runs/run14_gated.rst`,
+  `runs/run15_release.rst`). Each full reroute also changes hold by a few
+  picoseconds, as run 16 shows, and the ECO stage does not time the block
+  again after it;
+- detailed routing is most of the flow's time (40.5 minutes in run 16),
   with about 13,000 violations after the first pass (mostly end-of-line
   keep-outs on M2 in the densest cell regions). The fix to try, cell
-  padding in the north band, has not been tried, because it changes the
-  layout and its trial needs a detailed route of its own;
-- the whole-block ECO route: the router has no incremental mode, so a
-  buffer added by the ECO stage costs a detailed route over the whole
-  block. Why the route around the existing wires stopped on DRT-1231 in
-  runs 14 and 15 was not found (`runs/run14_gated.rst`,
-  `runs/run15_release.rst`);
-- the size against the estimate: 70,279 placed cells in run 14 (74,008 in 1.0.1) against about 51,000;
+  padding in the north band, has not been tried;
+- the size against the estimate: 69,444 placed cells in run 16 (74,008 in
+  1.0.1) against about 51,000;
+- mutant survivor 29 of the flow-control RTL's draw (the `all` set, which
+  passes its bar with 29 of 30; neither bench catches it): bit 2 of `term_sum_3`, a carry-save sum
+  of the v-phase that synthesis finds constant, inverted. It changes an
+  output only when the low 26 bits of that sum lie within 4 of a carry,
+  and no run builds such a case. No better test has been written for it;
 - survivor 12 of release 1.0's mutants, a lane result gate's clock pin
   inverted. The gate then pulses in the low phase of `clk`, and the result
   register takes the same value there, so nothing at the ports changes.
@@ -247,12 +232,15 @@ sign-off check or a target of the specification:
   testbench that binds a checker inside the design. An assertion in the
   wrapper's RTL would not serve either, because `signoff` simulates each
   mutant on a netlist that Yosys writes from the RTL without its
-  assertions (`runs/run11_release.rst`). The mutants of 1.1's runs left no
-  survivor, but that mutant was not among those drawn, so it is kept on
-  this list for the 117 unit gates as well;
+  assertions (`runs/run11_release.rst`). It was not among the mutants
+  drawn for 1.1, so it is kept on this list for the 117 unit gates as
+  well;
 - the resets and `scan_en` keep `write_timing_model`'s nominal arcs in the
   models, because the block bounds them by a maximum delay that a model
   cannot carry (`doc/integration.rst`, section "Timing models").
+
+No script or patch of an earlier layout's ECO is left: the ECO stage is
+part of the flow and runs on every build.
 
 The block is flat, so no flat-timing check across a hierarchy applies.
 
@@ -292,7 +280,8 @@ stitched database. On the landing of commit 124e7c4, CI passed in 1,292 s
 (22 minutes), 92 s over the 20 minutes that CI aims at. On the machine
 of run 11, `.ci/run` in a clean clone of commit 03b2867, with an empty
 home folder, passed in 562 s. In a clean clone of commit 65c51a3, with an
-empty home folder and `FLOW_THREADS=4`, it passed in 606 s. Most of it is
+empty home folder and `FLOW_THREADS=4`, it passed in 606 s, and at
+commit 7612882, with the flow-control bench, in 666 s. Most of it is
 mutants, synthesis and global placement.
 
 `make place` builds the flow to detailed placement in `build/flow`, and
@@ -308,5 +297,9 @@ Run 12, the gated design, took 71 minutes from synthesis to the GDS, 45 of
 them in detailed routing, and needed no ECO round. Run 14 took 5 minutes
 to placement, 7 for the clock tree, 66 for routing (42.5 of them in
 detailed routing), and 39 for the views, the own checks and `signoff`
-with `--record`, beside 32 minutes lost in its failed ECO route. A stage is rebuilt when the
+with `--record`, beside 32 minutes lost in its failed ECO route. Run 16
+took 6 minutes to placement, 8 for the clock tree, 21 for global routing
+and its repair, 40.5 for detailed routing, 2 for the ECO and 42 to 46 for
+its route from the guides, 6 to the GDS, and about 40 for the views, the
+own checks and `signoff` with `--record`. A stage is rebuilt when the
 content of its scripts or inputs changes.
