@@ -44,7 +44,7 @@ stamps: | $(LOGS)
 	@$(call STAMP,$(FLOW)/6_place.md5,flow/place.tcl $(CONFIG) constraints/flow.sdc)
 	@$(call STAMP,$(FLOW)/7_cts.md5,flow/cts.tcl $(CONFIG) constraints/flow.sdc)
 	@$(call STAMP,$(FLOW)/8_route.md5,flow/route.tcl $(CONFIG) constraints/flow.sdc)
-	@$(call STAMP,$(FLOW)/8_eco.md5,flow/eco.tcl flow/eco_route.tcl $(CONFIG) constraints/flow.sdc)
+	@$(call STAMP,$(FLOW)/8_eco.md5,flow/eco.tcl flow/eco_route.tcl flow/eco_hold.tcl $(CONFIG) constraints/flow.sdc)
 	@$(call STAMP,$(FLOW)/9_finish.md5,flow/finish.tcl $(CONFIG))
 	@$(call STAMP,$(FLOW)/10_views.md5,flow/views.tcl flow/model_arcs.tcl flow/view_constraints.tcl $(CONFIG) constraints/func.sdc constraints/shift.sdc)
 
@@ -80,7 +80,8 @@ $(FLOW)/8_route.odb: $(FLOW)/7_cts.odb $(FLOW)/8_route.md5
 	grep -E "^Total .* / |Number of violations|^(worst slack|tns)" $(LOGS)/8_route.log
 
 # The ECO stage repairs on the routed database; where it changed anything,
-# a second session routes the changes and extracts.
+# a second session routes the changes and extracts, and a third mends hold
+# on that extraction by threshold voltage alone.
 $(FLOW)/8_eco.odb: $(FLOW)/8_route.odb $(FLOW)/8_eco.md5
 	rm -f $(FLOW)/8_eco_repair.odb
 	$(OPENROAD) flow/eco.tcl > $(LOGS)/8_eco.log 2>&1 || (tail -20 $(LOGS)/8_eco.log; exit 1)
@@ -89,6 +90,8 @@ $(FLOW)/8_eco.odb: $(FLOW)/8_route.odb $(FLOW)/8_eco.md5
 	  $(OPENROAD) flow/eco_route.tcl > $(LOGS)/8_eco_route.log 2>&1 || { tail -20 $(LOGS)/8_eco_route.log; exit 1; }; \
 	  grep -E "Number of violations|^(worst slack|tns)" $(LOGS)/8_eco_route.log; \
 	fi
+	$(OPENROAD) flow/eco_hold.tcl > $(LOGS)/8_eco_hold.log 2>&1 || (tail -20 $(LOGS)/8_eco_hold.log; exit 1)
+	grep -E "^ECO hold|^(worst slack|tns)" $(LOGS)/8_eco_hold.log
 
 $(FLOW)/final.gds: $(FLOW)/8_eco.odb $(FLOW)/9_finish.md5
 	$(OPENROAD) flow/finish.tcl > $(LOGS)/9_finish.log 2>&1 || (tail -20 $(LOGS)/9_finish.log; exit 1)

@@ -147,6 +147,66 @@ proc delay_counter_clock {prefix after_each} {
     $count [get_property [lindex $counter_pins 0] arrival_max_rise] $mean]
 }
 
+# Hold by threshold voltage
+# Data cells on paths with less hold slack than the margin, and with 50 ps
+# of setup slack to spare, move to a slower threshold voltage (SLVT to LVT,
+# LVT to RVT). The flavours share one layout, so no wire changes and the
+# extraction stays valid. Returns the names of the swapped cells.
+proc slower_master {name} {
+  foreach {flavour slower} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+    if {[string match *$flavour $name]} {
+      return [string range $name 0 end-[string length $flavour]]$slower
+    }
+  }
+  return ""
+}
+
+proc hold_vt_swaps {margin} {
+  set swapped {}
+  for {set round 0} {$round < 8 && [worst_slack -min] < $margin} {incr round} {
+    # A slack query of its own makes the found paths stale, so their pins
+    # are collected first.
+    set paths {}
+    foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100 -endpoint_path_count 1] {
+      lappend paths [lmap point [get_property $path_end points] {get_property $point pin}]
+    }
+    set swaps {}
+    foreach path $paths {
+      foreach pin $path {
+        if {[get_property $pin direction] ne "output"} {
+          continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isSequential] || [string match ICG* [$master getName]] || [$inst getName] in $swapped} {
+          continue
+        }
+        set slower [slower_master [$master getName]]
+        if {$slower eq "" || [get_property $pin slack_max] < 50} {
+          continue
+        }
+        dict set swaps [$inst getName] [list $inst $slower]
+        break
+      }
+    }
+
+    if {![dict size $swaps]} {
+      break
+    }
+    dict for {name swap} $swaps {
+      lassign $swap inst slower
+      puts "Hold swap: $name [[$inst getMaster] getName] to $slower"
+      $inst swapMaster [[ord::get_db] findMaster $slower]
+      lappend swapped $name
+    }
+  }
+  return $swapped
+}
+
 # Routed database, its extraction and the timing on it
 # The database is written first, because extraction drops the router's
 # patches. The SPEF is read at both corners.

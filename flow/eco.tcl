@@ -67,77 +67,23 @@ foreach inst [$block getInsts] {
 delay_counter_clock clkdelay_counter_eco {}
 
 # Hold by threshold voltage
-# A hold miss is first mended on its own path: data cells with setup slack
-# to spare move to a slower threshold voltage (SLVT to LVT, LVT to RVT).
-# The flavours share one layout, so no wire changes. In run 14 the one
-# hold miss (-0.2 ps at SS, behind a scan input's port buffer) and one
-# endpoint inside the 2 ps margin took two hold buffers in the top row,
-# and the detailed route of that change stopped on DRT-1231 (a pin
-# without access point) after 32 minutes.
-proc slower_master {name} {
-  foreach {flavour slower} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
-    if {[string match *$flavour $name]} {
-      return [string range $name 0 end-[string length $flavour]]$slower
-    }
-  }
-  return ""
-}
-
-set swapped {}
-for {set round 0} {$round < 4 && [worst_slack -min] < 2} {incr round} {
-  # A slack query of its own makes the found paths stale, so their pins
-  # are collected first.
-  set paths {}
-  foreach path_end [find_timing_paths -path_delay min -slack_max 2 -group_path_count 100 -endpoint_path_count 1] {
-    lappend paths [lmap point [get_property $path_end points] {get_property $point pin}]
-  }
-  set swaps {}
-  foreach path $paths {
-    foreach pin $path {
-      if {[get_property $pin direction] ne "output"} {
-        continue
-      }
-      set iterm [sta::sta_to_db_pin $pin]
-      if {$iterm eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[$master isSequential] || [string match ICG* [$master getName]] || [$inst getName] in $swapped} {
-        continue
-      }
-      set slower [slower_master [$master getName]]
-      if {$slower eq "" || [get_property $pin slack_max] < 50} {
-        continue
-      }
-      dict set swaps [$inst getName] [list $inst $slower]
-      break
-    }
-  }
-
-  if {![dict size $swaps]} {
-    break
-  }
-  dict for {name swap} $swaps {
-    lassign $swap inst slower
-    puts "ECO: $name [[$inst getMaster] getName] to $slower"
-    $inst swapMaster [[ord::get_db] findMaster $slower]
-    lappend swapped $name
-  }
-}
+# A hold miss is first mended on its own path, without a wire change. In
+# run 14 the one hold miss (-0.2 ps at SS, behind a scan input's port
+# buffer) and one endpoint inside the 2 ps margin took two hold buffers in
+# the top row, and the detailed route of that change stopped on DRT-1231 (a
+# pin without access point) after 32 minutes.
+set swapped [hold_vt_swaps 2.0]
 puts "ECO: [llength $swapped] cells to a slower threshold voltage, hold [worst_slack -min], setup [worst_slack -max]"
 
 # Repair
-# Each repair runs only where the routed parasitics show its kind of miss:
-# repair_design for a pin over its slew or capacitance limit, setup repair
-# for negative setup slack, hold repair (with 2 ps of margin for the
-# difference to sign-off's own extraction) for negative hold slack. In run
-# 7, a slew miss on scan enables that repair_design could not mend on the
-# loaded extraction started every repair, and the hold margin alone then put
-# one buffer at an endpoint with +0.9 ps, whose routing cost a detailed
-# route over the whole block. Cells and places are recorded first, so that
-# only the nets of new, resized or moved cells lose their wires and are
-# routed again.
+# Each repair runs only where it has work: repair_design for a pin over
+# its slew or capacitance limit, setup and hold repair for a miss, or after
+# any change to the clock tree below. In run 7, a slew miss on scan enables
+# that repair_design could not mend on the loaded extraction started every
+# repair, and the hold margin alone then put one buffer at an endpoint with
+# +0.9 ps, whose routing cost a detailed route over the whole block. Cells
+# and places are recorded first, so that only the nets of new, resized or
+# moved cells lose their wires in global routing.
 array set before {}
 foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -279,12 +225,23 @@ puts "ECO: clock tree: [dict size $pulled] branches hung higher, $delay_count de
 if {[dict get $misses slew] > 0 || [dict get $misses capacitance] > 0} {
   repair_design
 }
-if {[dict get $misses setup] < 0} {
+
+# Timing repair after the tree's changes
+# In run 16 the routed misses were read before the clock tree was mended,
+# so hold repair was skipped. The mend clocked a group 0 branch 27 ps
+# earlier and put a delay cell before a macro's clock buffer, and after the
+# ECO route sign-off found -2.9 ps at input memory 2's address, a scan path
+# of the flow's constraints -5.7 ps. The 4 ps margin covers the
+# change of unchanged nets in the full route below, and the difference of
+# the changed nets' global-route estimate from their extraction.
+set tree_changed [expr {[dict size $moved_nets] + [dict size $pulled] + $delay_count + [dict size $resized] > 0}]
+if {[dict get $misses setup] < 0 || $tree_changed} {
   repair_timing -setup -skip_last_gasp
 }
-if {[dict get $misses hold] < 0} {
-  repair_timing -hold -hold_margin 2
+if {[dict get $misses hold] < 0 || $tree_changed} {
+  repair_timing -hold -hold_margin 4
 }
+puts "ECO: after repair, setup [worst_slack -max], hold [worst_slack -min]"
 detailed_placement
 check_placement -verbose
 global_connect
