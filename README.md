@@ -179,7 +179,9 @@ finds no memory enabled in shift. Each own check has been seen to fail on
 a bad input (`runs/check_faults.rst` and the records it names), and every
 full `signoff` run plants six of those inputs again.
 
-Open for release 1.1, on the pending list (`signoff/pending`):
+Open for release 1.1. The pending list (`signoff/pending`) is emptied at
+the commit that run 17 signs off, so that its sign-off judges every item
+below; each stays open until a run passes it:
 
 - hold in the functional mode at FF: -2.9 ps from
   `u_projection.input_read_addr[6]` to input memory 2's `addr_in[6]`, the
@@ -191,7 +193,11 @@ Open for release 1.1, on the pending list (`signoff/pending`):
   16's database outside the flow: it improved two scan-path misses that
   only the flow's constraints time (one of them still short by 2.0 ps),
   and left this one as it was
-  (`runs/run16_flow_control.rst`).
+  (`runs/run16_flow_control.rst`). The ECO stage now repairs timing
+  after its clock-tree mend, with a 4 ps hold margin, and a third session
+  swaps threshold voltages on the ECO route's extraction (commit 488f7af).
+  On run 16's routed database the mended stage puts a hold buffer on this
+  path; run 17 is the clean run that takes it through sign-off.
 
 The release run, `make signoff SIGNOFF_FLAGS=--release` in a clean clone,
 has not been made for 1.1, since the miss above stands. `runs/signoff.csv`
