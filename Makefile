@@ -102,12 +102,20 @@ $(FLOW)/final.gds: $(FLOW)/8_eco.odb $(FLOW)/9_finish.md5
 # floorplan and scan targets, and to signoff's early checks
 SIGNOFF := signoff run signoff/wkv_engine.toml -j 8
 
-.PHONY: ci ci-function early xcheck scan-shift check-clock signoff
+.PHONY: ci ci-function early xcheck scan-shift check-clock signoff prove-low-bits
 
 ci: ci-function xcheck check-flow check-floorplan early scan-shift
 
 ci-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+
+# Mutant survivor 29 (bit 2 of the v-phase term sum inverted): with the
+# reciprocal's and the addend's two low bits clear, the term's carry row has
+# three low zero bits, so bit 2 of the sum carries into nothing
+LOW_BITS_PROPERTY := low_bits_clear
+prove-low-bits:
+	$(YOSYS) -p "read_slang rtl/wkv_multiplier.sv tests/multiplier_low_bits.sv --top wkv_multiplier_low_bits; proc; flatten; opt; sat -prove $(LOW_BITS_PROPERTY) 1 -verify" > build/prove_low_bits.log 2>&1 || { grep -E "SAT|FAIL|ERROR" build/prove_low_bits.log; exit 1; }
+	grep "SAT proof finished" build/prove_low_bits.log
 
 xcheck:
 	bash scripts/xcheck.sh

@@ -138,6 +138,34 @@ The signoff mutant that the first check was written for (the read enable
 stuck at 1 at the parameter memory's ``ren_in``) is caught by the same run,
 in the ``mutants`` check of ``run11_release.rst``.
 
+Low-bits proof of the v-phase term
+----------------------------------
+
+``make prove-low-bits`` proves with Yosys's SAT solver that the v-phase
+term multiplier gives a carry row whose three low bits are zero, and a sum
+whose two low bits are zero, whenever the reciprocal and the addend
+ea x rc have their two low bits clear. It was run on the working tree of
+the commit that added it, and on a copy with the bad input applied.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 17 13 22 22 15
+
+   * - Check
+     - Bad input
+     - Generator
+     - Command
+     - Printed on the bad input
+     - Good input
+   * - low-bits proof (``make prove-low-bits``)
+     - the wrapper with bit 1 of the multiplier left free
+     - ``low_bits_multiplier_bit1_free.patch``
+     - ``patch -p1`` in a copy of the Makefile, ``rtl/`` and ``tests/``,
+       then ``make prove-low-bits`` there: exit 2
+     - ``ERROR: Called with -verify and proof did fail!`` and ``SAT proof
+       finished - model found: FAIL!``
+     - ``SAT proof finished - no model found: SUCCESS!``, exit 0
+
 Planted by signoff
 ------------------
 

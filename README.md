@@ -227,10 +227,18 @@ sign-off check or a target of the specification:
 - the size against the estimate: 69,444 placed cells in run 16 (74,008 in
   1.0.1) against about 51,000;
 - mutant survivor 29 of the flow-control RTL's draw (the `all` set, which
-  passes its bar with 29 of 30; neither bench catches it): bit 2 of `term_sum_3`, a carry-save sum
-  of the v-phase that synthesis finds constant, inverted. It changes an
-  output only when the low 26 bits of that sum lie within 4 of a carry,
-  and no run builds such a case. No better test has been written for it;
+  passes its bar with 29 of 30; neither bench catches it): bit 2 of
+  `term_sum_3`, a carry-save sum of the v-phase, inverted. Only the carry
+  out of that sum's low 26 bits is used, and we find that the inversion
+  can never move it from a state that the engine writes, so no test can
+  catch it. In every written state bb is at least 1.0 and e1 or e2 is
+  1.0, so the reciprocal is a table value shifted left by 2 to 6 bits, and
+  it and the addend ea x rc have their two low bits clear. The carry row's
+  three low bits are then zero, which `make prove-low-bits` proves with
+  Yosys's SAT solver (`runs/check_faults.rst`), so bit 2 of the sum
+  carries into nothing. The bound on bb is reasoning, not proved. A probe
+  of the main bench's 11 runs on the RTL agrees: the 238 results whose low
+  half came within 16 of a carry all lay exactly at it, with bit 2 clear;
 - survivor 12 of release 1.0's mutants, a lane result gate's clock pin
   inverted. The gate then pulses in the low phase of `clk`, and the result
   register takes the same value there, so nothing at the ports changes.
@@ -257,7 +265,7 @@ The block is flat, so no flat-timing check across a hierarchy applies.
 | `doc/` | specification (`plan.rst`, `interface.rst`, `arithmetic.rst`), the review table (`design_review.rst`) and the integration notes (`integration.rst`) |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | testbench `wkv_engine_tb`, reference model `wkv_model_pkg`, macro models |
-| `tests/` | the flow-control bench, the four-state reset check's and scan shift's benches, and `cases/`, the deliberately broken inputs that the own checks were seen to fail on |
+| `tests/` | the flow-control bench, the four-state reset check's and scan shift's benches, the low-bits proof's wrapper, and `cases/`, the deliberately broken inputs that the own checks were seen to fail on |
 | `constraints/` | `func.sdc` and `shift.sdc` for sign-off, `flow.sdc` for the flow |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the hand-off views |
 | `scripts/` | the project's own checks and the run records' maps |
