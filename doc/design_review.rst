@@ -300,4 +300,5 @@ G6 was found while the gates were written, and G7 by run 12.
        or the core is in reset.
      - the shift workload ``test=scan +shift_edges=4400`` on the netlist:
        it failed on the scan-stitched netlist of commit 46c49ca and passed
-       with the fix; not yet through a full run
+       with the fix, and on the final netlist of release 1.1's run 17
+       (``BENCH PASS`` in the shift power workload)

@@ -7,10 +7,12 @@ weight stream from the shared buffer on the south edge, and sends its results
 east. The register port, the resets, the clock and the scan pins sit on the
 north edge. These notes give what the chip team needs to place, connect,
 clock and power it from the hand-off views, which ``make views`` writes to
-``build/flow/views``. The figures come from run 9. The release runs of
-releases 1.0 and 1.0.1, runs 10 and 11, built the same layout, and their
-views passed the same checks with the same figures (run records "Run 10:
-the release run" and "Run 11: release 1.0.1").
+``build/flow/views``. The figures come from run 17, the release run of
+release 1.1 (run record "Run 17: release 1.1"), where a table or sentence
+names it, and otherwise from run 9, whose layout releases 1.0 and 1.0.1
+shipped (run records "Run 10: the release run" and "Run 11: release
+1.0.1"). The outline, pins, budgets and power grid are the same in both
+releases.
 
 ==================================================  ============================================
 View                                                Content
@@ -119,36 +121,45 @@ insertion has to be known at the pin. The specification caps it at 350 ps
 with 80 ps of skew in both modes. The figures include the delay of the
 SDC's BUFx2 driver at the pin, which the chip's driver replaces.
 
-.. table:: Clock insertion from the clk pin in run 9 (run record "Run 9: timing and IR as the top level reads them", section "Clocks")
+.. table:: Clock insertion from the clk pin in run 17 (run record "Run 17: release 1.1", section "Sign-off")
 
    ============  ======================  ==========================  ==========================  ========================
    Mode, corner  Clock                   Max (ps)                    Min (ps)                    Skew (ps)
    ============  ======================  ==========================  ==========================  ========================
-   func, SS      ``clk``                 292.5                       225.6                       66.9
-   func, FF      ``clk``                 170.9                       126.6                       44.3
-   shift, SS     ``scan_clk0`` to ``3``  279.7, 280.3, 270.9, 292.5  225.6, 230.0, 229.7, 240.6  54.1, 50.3, 41.2, 51.9
-   shift, FF     ``scan_clk0`` to ``3``  170.9, 170.7, 158.7, 170.2  126.6, 132.2, 130.2, 131.8  44.3, 38.5, 28.5, 38.4
+   func, SS      ``clk``                 328.6                       252.9                       75.7
+   func, FF      ``clk``                 195.6                       141.2                       54.4
+   shift, SS     ``scan_clk0`` to ``3``  327.7, 292.2, 315.8, 328.6  268.0, 255.5, 252.9, 263.7  59.8, 36.7, 62.9, 64.9
+   shift, FF     ``scan_clk0`` to ``3``  195.6, 169.9, 183.5, 185.2  149.4, 141.2, 141.3, 143.1  46.2, 28.7, 42.2, 42.2
    ============  ======================  ==========================  ==========================  ========================
+
+In release 1.0 (run 9) the insertion was 292.5 ps at SS and 170.9 ps at
+FF. The tree of 1.1, built through its unit clock gates, is about 36 ps
+longer at SS.
 
 The port budgets below count from the clock at one reference register
 of each clock, the register nearest the clock's mean arrival (M). Each
 hand-off SDC names that register and its late and early arrival in a
 comment above the clock's budgets.
 
-.. table:: Clock arrival M at the reference registers in run 9, late / early (hand-off SDCs)
+.. table:: Clock arrival M at the reference registers in run 17, late / early (hand-off SDCs)
 
-   =====  =============  ===================================================  =================  =================
-   Mode   Clock          Reference register                                   SS (ps)            FF (ps)
-   =====  =============  ===================================================  =================  =================
-   func   ``clk``        ``u_backend.u_recurrence.bonus_raw[8]`` (SS),        254.7 / 215.5      166.1 / 143.4
-                         ``u_weight_buffer.read_hi[182]`` (FF)
-   func   ``reg_clk``    ``u_reg_port.reg_rdata[7]``                          70.6 / 59.0        41.6 / 35.4
-   shift  ``scan_clk0``  ``u_token_shift.read_select[1]`` (SS)                246.4 / 211.3      165.7 / 142.5
-   shift  ``scan_clk1``  ``u_projection.broadcast_lo[13]`` (SS)               257.4 / 218.4      170.3 / 146.6
-   shift  ``scan_clk2``  ``u_weight_buffer.read_hi[236]`` (SS)                250.9 / 214.4      165.6 / 143.1
-   shift  ``scan_clk3``  ``u_backend.u_recurrence.hold_pp[5][2]`` (SS)        260.7 / 220.8      164.3 / 140.5
-   shift  ``clk``        ``u_clock.rotation_count[0]``                        258.4 / 222.4      132.2 / 114.9
-   =====  =============  ===================================================  =================  =================
+   =====  =============  ==========================================================  =================  =================
+   Mode   Clock          Reference register                                          SS (ps)            FF (ps)
+   =====  =============  ==========================================================  =================  =================
+   func   ``clk``        ``u_backend.u_recurrence.slots[4].held_fa[7]`` (SS),        286.0 / 244.5      186.8 / 161.6
+                         ``u_backend.u_recurrence.slots[4].held_fa[15]`` (FF)
+   func   ``reg_clk``    ``u_reg_port.reg_rdata[30]`` (SS),                          66.7 / 55.2        40.0 / 33.9
+                         ``u_reg_port.req_armed`` (FF)
+   shift  ``scan_clk0``  ``u_token_shift.product_1[0][8]`` (SS),                     293.0 / 249.4      192.0 / 166.6
+                         ``u_backend.u_dequant.acc_1[29]`` (FF)
+   shift  ``scan_clk1``  ``u_weight_buffer.pair_lo[282]`` (SS),                      275.9 / 234.2      182.0 / 156.4
+                         ``u_weight_buffer.in_lo[35]`` (FF)
+   shift  ``scan_clk2``  ``u_projection.lanes[7].high.u_lane.product[0][10]`` (SS),  291.0 / 249.3      191.3 / 165.9
+                         ``u_weight_buffer.pair_hi[354]`` (FF)
+   shift  ``scan_clk3``  ``u_backend.u_recurrence.slots[7].held_earc[31]`` (SS),     284.0 / 243.5      181.6 / 157.4
+                         ``u_backend.u_recurrence.p2[6]`` (FF)
+   shift  ``clk``        ``u_clock.rotation_count[0]``                               307.2 / 264.9      156.8 / 136.5
+   =====  =============  ==========================================================  =================  =================
 
 The reference register is chosen at each corner, so it can differ between
 SS and FF. In shift, ``clk`` reaches only the rotation counter, which
@@ -241,8 +252,9 @@ gives them. The top should constrain them as the block does.
 ``scripts/model_check.tcl`` times the views in a wrapper with the hand-off
 SDC and the specification's 5% derates, and compares each sampled port
 with the block's own timing on the extracted routes. On the final
-database of runs 9 and 10 the two agree within 2.0 ps at SS and 1.1 ps at
-FF (run record "Timing model against the block").
+database of run 17 the two agree within 2.0 ps at SS and 1.0 ps at FF
+(2.0 and 1.1 ps in runs 9 and 10, run record "Timing model against the
+block").
 
 Resets
 ------
@@ -287,14 +299,14 @@ scan flip-flop's only output is QN, and a chain of odd length inverts its
 data end to end. The synchronizers, the rotation counter and the
 ``reg_clk`` flip-flops are not scanned.
 
-.. table:: Scan groups in run 9 (run record "Run 9: make signoff on the new outline", section "Stages")
+.. table:: Scan groups in run 17 (its scan stage's log)
 
    =====  ========  =============  ==========  ==================
    Group  Chains    Clock          Flip-flops  Chain lengths
    =====  ========  =============  ==========  ==================
    0      0 to 3    ``scan_clk0``  2,099       524, 525, 525, 525
    1      4 to 7    ``scan_clk1``  2,082       520, 521, 520, 521
-   2      8 to 11   ``scan_clk2``  2,537       634, 634, 634, 635
+   2      8 to 11   ``scan_clk2``  2,538       634, 635, 634, 635
    3      12 to 15  ``scan_clk3``  2,447       611, 612, 612, 612
    =====  ========  =============  ==========  ==================
 
@@ -364,26 +376,26 @@ kit models' macro power by the specification's alone and is the one to
 budget the chip with. For 32 engines in the sustained workload that is
 about 1.33 W, against 2.63 W from the sign-off figure.
 
-Release 1.1, not yet released, gates the clocks of the registers that
-hold and lowers the standard cells' share. Its figures come from run 14
-(commit 65c51a3 with the ECO stage of de260e5, ``runs/run14_gated.rst``),
-the last full run of the gated design, beside release 1.0.1's run 11.
+Release 1.1 gates the clocks of the registers that hold and lowers the
+standard cells' share. Its figures come from its release run 17
+(commit 87eb808, run record "Run 17: release 1.1"), beside release 1.0.1's
+run 11.
 
-.. table:: Power of the two workloads, release 1.1 (run 14) beside release 1.0.1 (run 11)
+.. table:: Power of the two workloads, release 1.1 (run 17) beside release 1.0.1 (run 11)
 
    ====================================  ===============  ===============  ===================  ================
    Workload, release                     Standard cells   Sign-off total   At the               Run
                                                                            specification's
                                                                            SRAM figures
    ====================================  ===============  ===============  ===================  ================
-   functional, release 1.1               18.38 mW         76.45 mW         35.78 mW             14
+   functional, release 1.1               18.04 mW         76.12 mW         35.44 mW             17
    functional, release 1.0.1             24.21 mW         82.28 mW         41.61 mW             11
-   shift, release 1.1                    6.59 mW          13.23 mW         7.24 mW              14
+   shift, release 1.1                    6.46 mW          13.09 mW         7.11 mW              17
    shift, release 1.0.1                  6.46 mW          13.10 mW         7.11 mW              11
    ====================================  ===============  ===============  ===================  ================
 
 For 32 engines in the sustained workload, release 1.1 comes to about
-1.14 W at the specification's SRAM figures, against 1.33 W for 1.0.1.
+1.13 W at the specification's SRAM figures, against 1.33 W for 1.0.1.
 
 The split comes from signoff's per-instance power report of the release
 run (``power/instances.tsv`` in its output folder). Its 13 macro rows hold
@@ -425,6 +437,7 @@ levels above.
    =======================================  ===========  ===========  ======================  ===========
    Grid, run                                VDD          VSS          Block's share (x 1.25)  Left above
    =======================================  ===========  ===========  ======================  ===========
+   run 17 (release 1.1)                     1.38%        1.69%        2.12%                   0.88%
    run 9                                    1.39%        1.70%        2.13%                   0.87%
    present grid, trial on run 7's database  1.34%        1.44%        1.80%                   1.20%
    grid of run 7                            2.06%        4.79%        5.98%                   none

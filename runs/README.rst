@@ -290,6 +290,15 @@ changing. The records below give the causes and fixes.
      - 0 (routing)
      - 0
      - 9,570 cells in sign-off
+   * - 17
+     - clean clone of 87eb808, ECO stage of 488f7af (``--release``)
+     - GDS, SIGNOFF PASS with the release bars
+     - +14.6
+     - 0
+     - +4.1 (func, FF)
+     - 0 (routing)
+     - 0
+     - 24,987 (tree stage); 9,570 cells in sign-off
 
 Overflow is the global placer's final density overflow (0.0995 in run 5,
 where global placement ended at +21 ps), or the global router's where the
@@ -346,3 +355,5 @@ Records:
 - run16_flow_control.rst: run 16, the flow-control RTL to GDS, the routed
   clock tree's failures, the ECO stage that mends the tree, and the hold
   miss that its second route left
+- run17_release.rst: run 17, the release run of 1.1, the ECO stage that
+  repairs after its tree mend, and the sign-off with the release bars

@@ -10,26 +10,22 @@ the receptance-gated results out in BF16. It is one flat block in ASAP7 at
 900 MHz with 13 SRAM macros, staggered-shift scan and clock gating of the
 registers that hold.
 
-![Routed design, run 16](runs/final_run16.png)
+![Routed design, run 17](runs/final_run17.png)
 
-**Release 1.0.1** is commit 48e6243, and the design is **signed off**.
-Run 11 is its release run: `make signoff SIGNOFF_FLAGS=--release` in a
-clean clone of 48e6243 beside the project, with an empty build folder, on
-8 threads. It ended SIGNOFF PASS with the release bars, 30 checks passed
-and nothing open, and every one of the project's own checks passed
+**Release 1.1** is commit 87eb808, and the design is **signed off**. Run
+17 is its release run: `make signoff SIGNOFF_FLAGS=--release` in a clean
+clone of 87eb808 beside the project, with an empty build folder, on 8
+threads (3 hours and 5 minutes). It ended SIGNOFF PASS with the release
+bars, 30 checks passed and nothing open, and every one of the project's
+own checks passed (`runs/run17_release.rst`). The standard cells take
+18.04 mW of the functional workload, against the goal of 19.0 mW and
+24.21 mW in 1.0.1. The figures below are run 17's, and
+`runs/final_run17.png` is its layout. Later commits change only records,
+documents and the low-bits proof with its Makefile target (`make
+prove-low-bits`), which the flow and sign-off do not use.
+
+**Release 1.0.1** is commit 48e6243, signed off by its release run 11
 (`runs/run11_release.rst`).
-
-**Release 1.1, clock gating, is not released and not signed off.** Its
-latest full run is run 16 (`runs/run16_flow_control.rst`): the RTL with
-the flow-control mends of 7612882, taken to GDS in a clean clone with an
-empty build folder, and signed off at commit c062b58 with
-`make signoff SIGNOFF_FLAGS=--record`, whose ECO stage mends the routed
-clock tree. Every one of the project's own checks passed, and `signoff`
-passed every check but one: hold in the functional mode at FF misses by
-2.9 ps at one input memory's address pin (`signoff/pending`). The
-standard cells take 18.0 mW of the functional workload, against the
-goal of 19.0 mW and 24.21 mW in 1.0.1. The figures below are run 16's,
-and `runs/final_run16.png` is its layout.
 
 ## Release 1.1: what changes since 1.0.1
 
@@ -68,43 +64,45 @@ new files.
   before the latest get a delay cell, and a clock buffer whose sinks see
   more than 85 ps of slew at SS is sized up (run 16). A hold miss is
   first mended by slower threshold voltages on its own path, which moves
-  no wire. Where the ECO changes nets, every wire is routed again from
-  the global-route guides, which routed clean twice in run 16 (41.6 and
-  45.7 minutes).
+  no wire. After any change to the tree, setup and hold are repaired
+  again, hold with a 4 ps margin (488f7af, run 17). Where the ECO changes
+  nets, every wire is routed again from the global-route guides (41.6
+  and 45.7 minutes in run 16, 41.5 in run 17), and a last session swaps
+  threshold voltages on that route's extraction.
 - Sign-off: the functional configuration has a goal of at most 19.0 mW on
   `power_mw - macro_power_mw`. The outline is release 1.0's.
 
-Release 1.0.1 is rebuilt from its commit: check out 48e6243 in a clean
-clone and run `make signoff SIGNOFF_FLAGS=--release` (111 minutes on 8
-threads in its run 11, `runs/run11_release.rst`).
+Each release is rebuilt from its commit: check out 87eb808 (1.1) or
+48e6243 (1.0.1) in a clean clone and run `make signoff
+SIGNOFF_FLAGS=--release` (3 hours and 5 minutes on 8 threads in run 17,
+111 minutes in run 11).
 
 ## Targets and results
 
-Figures of run 16 (`runs/run16_flow_control.rst`), the flow-control RTL
-with the ECO stage of c062b58, beside release 1.0.1's release run 11.
-Status is run 16's.
+Figures of run 17 (`runs/run17_release.rst`), the release run of 1.1,
+beside release 1.0.1's release run 11. Status is run 17's.
 
-| Target | Specification | Run 16 | Release 1.0.1 (run 11) | Where | Status |
+| Target | Specification | Release 1.1 (run 17) | Release 1.0.1 (run 11) | Where | Status |
 |---|---|---|---|---|---|
 | standard-cell power, functional workload | at most 19.0 mW (goal of 1.1) | 18.04 mW | 24.21 mW | signoff goals | met |
 | token-layer, weight stream never stalling | at most 14,400 cycles | 14,370 | 14,370 | signoff goals (bench `test=workload`) | met |
 | tail, last weight beat to last output beat | at most 40 cycles | 29, and 29 after output stalls that end 39 to 190 cycles before the last weight beat | 29 (up to 213 after such stalls) | signoff goals, bench `tests/flow_control_tb.sv` | met |
-| core clock at SS, 0.63 V, 100 C | 1,111 ps | +12.6 ps | +32.6 ps | signoff slack | met |
-| hold at FF (and SS), both modes | no violation | -2.9 ps at one input memory's address pin in func at FF; shift +4.7 ps | +6.7 ps | signoff slack | not met |
-| slew, capacitance | at most 320 ps | 297.2 ps worst at SS, 0 pins over | 304.6 ps | signoff electrical | met |
-| clock slew at TT | at most 60 ps | 42.6 ps | met | signoff clocks | met |
-| clock insertion, both modes | at most 350 ps | 328.9 ps at SS, 195.7 ps at FF | 292.5 ps, 170.9 ps | `scripts/clock_report.tcl` | met |
-| clock skew, both modes | at most 80 ps | 76.0 ps in func, 36.6 to 65.0 ps on the shift clocks at SS | 66.9 ps, 41.2 to 54.1 ps | `scripts/clock_report.tcl` | met |
+| core clock at SS, 0.63 V, 100 C | 1,111 ps | +14.6 ps | +32.6 ps | signoff slack | met |
+| hold at FF (and SS), both modes | no violation | +4.1 ps in func, +4.4 ps in shift, both at FF | +6.7 ps | signoff slack | met |
+| slew, capacitance | at most 320 ps | 284.6 ps worst at SS, 0 pins over | 304.6 ps | signoff electrical | met |
+| clock slew at TT | at most 60 ps | 42.5 ps | met | signoff clocks | met |
+| clock insertion, both modes | at most 350 ps | 328.6 ps at SS, 195.6 ps at FF | 292.5 ps, 170.9 ps | `scripts/clock_report.tcl` | met |
+| clock skew, both modes | at most 80 ps | 75.7 ps in func, 36.7 to 64.9 ps on the shift clocks at SS | 66.9 ps, 41.2 to 54.1 ps | `scripts/clock_report.tcl` | met |
 | macro clock ahead of its registers (plan) | 20 to 40 ps | 4 of 16 | 2 of 16 | `scripts/clock_report.tcl` | not met, see `doc/plan.rst` |
-| SLVT share | at most 35% of cells | 1.6% (1,126 of 69,444) | 1.2% | `scripts/check_floorplan.tcl` | met |
-| hold buffers | under 10% of cell area | 6.53% (8,577) | 5.39% (7,412) | `scripts/hold_buffers.tcl` | met |
+| SLVT share | at most 35% of cells | 1.6% (1,126 of 69,446) | 1.2% | `scripts/check_floorplan.tcl` | met |
+| hold buffers | under 10% of cell area | 6.54% (8,579) | 5.39% (7,412) | `scripts/hold_buffers.tcl` | met |
 | outline | 1.5:1 at 52% utilization (1.1: 51 to 53% routed); die 49,600 to 51,000 um2, aspect 1.48 to 1.52 | die 274.37 x 183.60 um (50,375 um2, 1.494), core 272.2 x 181.4 um (1.500), 51.2% routed | the same die, 52.1% | `scripts/check_floorplan.tcl` and signoff goals | met |
 | pin sides, macro orientation | as specified | as specified | as specified | `scripts/check_floorplan.tcl`, `scripts/abstract_report.tcl` | met |
 | scan | 16 chains in four groups | 16 chains (520 to 635 flops), all shift on the final netlist | the same | `scripts/scan_shift.sh` | met |
 | signal layers | M1 to M7 | M2 to M7, 0 opens, shorts or violations | the same | signoff routing | met |
 | static IR drop, both modes | at most 3% at 1.25 times the heavier workload | func 76.12 mW: VDD 1.38%, VSS 1.69%; shift 13.09 mW: 0.18%, 0.21%; scaled 2.12% | func VDD 1.39%, VSS 1.70%; shift 0.18%, 0.21%; scaled 2.13% | signoff ir, `scripts/ir_scaled.tcl` | met |
 | DRC, LVS | no class of error beyond a stock block's | 0 violations, LVS passed | 0 violations, LVS passed | signoff drc and lvs | met |
-| size | about 51,000 placed cells | 69,444 placed cells, 56,990 in signoff's count | 74,008 placed | `scripts/check_floorplan.tcl`, signoff size | 36% over the placed estimate |
+| size | about 51,000 placed cells | 69,446 placed cells, 56,990 in signoff's count | 74,008 placed | `scripts/check_floorplan.tcl`, signoff size | 36% over the placed estimate |
 
 ## Power
 
@@ -117,14 +115,14 @@ standard cells and the specification's SRAM figures alone
 
 | Workload | Release | Sign-off figure | At the specification's SRAM figures | Standard cells | Kit models' macros | Specification's SRAM figures | Run |
 |---|---|---|---|---|---|---|---|
-| functional, sustained projection | 1.1 (run 16) | 76.12 mW | 35.44 mW | 18.04 mW | 40.68 mW | 17.40 mW | 16 |
+| functional, sustained projection | 1.1 | 76.12 mW | 35.44 mW | 18.04 mW | 40.68 mW | 17.40 mW | 17 |
 | functional, sustained projection | 1.0.1 | 82.28 mW | 41.61 mW | 24.21 mW | 40.68 mW | 17.40 mW | 11 |
-| shift, half the scan flops toggling | 1.1 (run 16) | 13.09 mW | 7.11 mW | 6.46 mW | 5.99 mW | 0.65 mW | 16 |
+| shift, half the scan flops toggling | 1.1 | 13.09 mW | 7.11 mW | 6.46 mW | 5.99 mW | 0.65 mW | 17 |
 | shift, half the scan flops toggling | 1.0.1 | 13.10 mW | 7.11 mW | 6.46 mW | 5.99 mW | 0.65 mW | 11 |
 
-In run 16 the functional workload's standard cells split into flops
-5.94, clock tree 4.62 and logic 7.48 mW (10.23, 5.96 and 8.02 mW in
-1.0.1).
+In run 17 the functional workload's standard cells split into flops
+5.94, clock tree 4.61 and logic 7.48 mW (10.23, 5.96 and 8.02 mW in
+1.0.1), by `scripts/power_split.py` on signoff's per-instance power.
 
 The kit models give each register file 4.84 mW against the
 specification's 0.8 mW, so the worst drop of both rails sits at the
@@ -153,78 +151,61 @@ register port, power and what is an estimate.
 
 ## Closed and open
 
-Release 1.0.1 is closed: every check of `signoff --release` and every own
-check passed in run 11 (`runs/run11_release.rst`).
+Releases 1.0.1 and 1.1 are closed: every check of `signoff --release`
+and every own check passed in their release runs, run 11
+(`runs/run11_release.rst`) and run 17 (`runs/run17_release.rst`). The
+pending list (`signoff/pending`) is empty. `runs/signoff.csv` holds the
+figures of run 16's second sign-off (`--record`, at c062b58), and run
+17's `record` check found all 23 within their bounds.
 
-For release 1.1 the following passed in run 16, on the flow-control RTL
-and the ECO stage of c062b58: the specification (`doc/`, with the sections
-"Clock gating", "Weight buffer" and "Recurrence", and review cases G1 to
-G7, R9 and S3), the RTL at LANES = 8, the testbench of 1.0 unchanged (15
-of 15 runs on the RTL and the netlists), the flow-control bench (4 of 4
-runs, within the coverage and mutant checks), coverage (lines 99.27%,
-branches 98.71% with both benches, 99.1% and 98.3% with the main one
-alone), mutants (29 of 30 caught, survivor below, and 20 of 20 in
-control),
-equivalence, the `rtl` check (with the constant registers listed under
-`[[retimed]]`), LVS, DRC, crossings, setup in both modes at every corner,
-hold in shift and at SS, slew and capacitance, the clock tree's slew,
-port skew and propagation, the outline, static IR drop of both rails in
-the functional workload, the standard-cell power goal, and the project's
-own checks on the final database: clock insertion and skew in both modes
-and corners, hold buffers, SLVT share, floorplan and pin sides, the
-abstract's pins and supplies, the timing models against the block, the
-four-state reset check, which reads every register in the first access
-after each reset, and the scan shift through all 16 chains, which also
-finds no memory enabled in shift. Each own check has been seen to fail on
+In run 17 the following passed, on the RTL of 7612882 and the flow of
+488f7af: the specification (`doc/`, with the sections "Clock gating",
+"Weight buffer" and "Recurrence", and review cases G1 to G7, R9 and S3),
+the RTL at LANES = 8, the testbench of 1.0 unchanged (15 of 15 runs on
+the RTL and the netlists), coverage with the main bench alone (lines
+99.12%, branches 98.33%), mutants with the main bench alone (29 of 30
+caught, survivor below, and 20 of 20 in control), equivalence, the `rtl`
+check (with the constant registers listed under `[[retimed]]`), LVS, DRC,
+crossings, setup and hold in both modes at every corner, slew and
+capacitance, the clock tree's slew, port skew and propagation, the
+outline, static IR drop of both rails in both workloads, the
+standard-cell power goal, and the project's own checks on the final
+database: clock insertion and skew in both modes and corners, hold
+buffers, SLVT share, floorplan and pin sides, the abstract's pins and
+supplies, the timing models against the block, the four-state reset
+check, which reads every register in the first access after each reset,
+the scan shift through all 16 chains, which also finds no memory enabled
+in shift, and the scaled IR drop. The release bars leave the
+flow-control bench out of coverage and mutants. It passed its 4 runs in
+run 16's `--record` sign-off, with both benches at lines 99.27% and
+branches 98.71%, on the same RTL. Each own check has been seen to fail on
 a bad input (`runs/check_faults.rst` and the records it names), and every
 full `signoff` run plants six of those inputs again.
-
-Open for release 1.1. The pending list (`signoff/pending`) is emptied at
-the commit that run 17 signs off, so that its sign-off judges every item
-below; each stays open until a run passes it:
-
-- hold in the functional mode at FF: -2.9 ps from
-  `u_projection.input_read_addr[6]` to input memory 2's `addr_in[6]`, the
-  only miss of 20,685 endpoints. The ECO's own round saw none, and the
-  miss came with the second route from the guides, which lays every wire
-  again. Every cell on the path is already RVT, so no threshold-voltage
-  swap can mend it; a hold buffer and a route of its net can. A second
-  round of threshold-voltage swaps after the ECO route was tried on run
-  16's database outside the flow: it improved two scan-path misses that
-  only the flow's constraints time (one of them still short by 2.0 ps),
-  and left this one as it was
-  (`runs/run16_flow_control.rst`). The ECO stage now repairs timing
-  after its clock-tree mend, with a 4 ps hold margin, and a third session
-  swaps threshold voltages on the ECO route's extraction (commit 488f7af).
-  On run 16's routed database the mended stage puts a hold buffer on this
-  path; run 17 is the clean run that takes it through sign-off.
-
-The release run, `make signoff SIGNOFF_FLAGS=--release` in a clean clone,
-has not been made for 1.1, since the miss above stands. `runs/signoff.csv`
-was written by run 16's second sign-off (`--record`, at c062b58).
 
 What stays open, with nothing on the pending list, since none of it is a
 sign-off check or a target of the specification:
 
 - the plan's macro clock offsets: 4 of 16 pins 20 to 40 ps ahead of their
-  registers in run 16 (2 of 16 in 1.0.1), after three tap rules; the 80 ps
+  registers in run 17 (2 of 16 in 1.0.1), after three tap rules; the 80 ps
   skew limit, which counts the macro pins, leaves no room for the rest
   while the launching registers arrive 40 to 50 ps before the latest sink.
-  Input memory 2's clock comes 7.2 ps after its launching registers, which
-  is where the hold miss above lies (`doc/plan.rst`, section "Clocks,
-  resets and modes");
+  Input memory 2's clock comes 7.5 ps after its launching registers, and
+  its address inputs hold the block's worst hold slack (`doc/plan.rst`,
+  section "Clocks, resets and modes");
 - the ECO stage costs a whole detailed route whenever it changes a net
-  (41.6 and 45.7 minutes in run 16), since the router has no incremental
-  mode that served here. Why the route around the existing wires stopped on
+  (41.5 minutes in run 17), since the router has no incremental mode that
+  served here. Why the route around the existing wires stopped on
   DRT-1231 in runs 14 and 15 was not found (`runs/run14_gated.rst`,
-  `runs/run15_release.rst`). Each full reroute also changes hold by a few
-  picoseconds, as run 16 shows, and the ECO stage does not time the block
-  again after it;
-- detailed routing is most of the flow's time (40.5 minutes in run 16),
+  `runs/run15_release.rst`). That route moves hold by a few picoseconds,
+  so the ECO repairs with a 4 ps margin and swaps threshold voltages
+  after it. In run 17 one scan input path that only the flow's
+  constraints time (with `scan_en` free) still missed by 2.1 ps after the
+  route, where sign-off's modes find at least +4.1 ps;
+- detailed routing is most of the flow's time (39.9 minutes in run 17),
   with about 13,000 violations after the first pass (mostly end-of-line
   keep-outs on M2 in the densest cell regions). The fix to try, cell
   padding in the north band, has not been tried;
-- the size against the estimate: 69,444 placed cells in run 16 (74,008 in
+- the size against the estimate: 69,446 placed cells in run 17 (74,008 in
   1.0.1) against about 51,000;
 - mutant survivor 29 of the flow-control RTL's draw (the `all` set, which
   passes its bar with 29 of 30; neither bench catches it): bit 2 of
@@ -295,8 +276,10 @@ stitched database. On the landing of commit 124e7c4, CI passed in 1,292 s
 of run 11, `.ci/run` in a clean clone of commit 03b2867, with an empty
 home folder, passed in 562 s. In a clean clone of commit 65c51a3, with an
 empty home folder and `FLOW_THREADS=4`, it passed in 606 s, and at
-commit 7612882, with the flow-control bench, in 666 s. Most of it is
-mutants, synthesis and global placement.
+commit 7612882, with the flow-control bench, in 666 s, and at commit
+87eb808, the release of 1.1, with an empty home folder and
+`FLOW_THREADS=4`, in 557 s. Most of it is mutants, synthesis
+and global placement.
 
 `make place` builds the flow to detailed placement in `build/flow`, and
 `make signoff` rebuilds every result to GDS (the ECO stage included),
@@ -315,5 +298,11 @@ with `--record`, beside 32 minutes lost in its failed ECO route. Run 16
 took 6 minutes to placement, 8 for the clock tree, 21 for global routing
 and its repair, 40.5 for detailed routing, 2 for the ECO and 42 to 46 for
 its route from the guides, 6 to the GDS, and about 40 for the views, the
-own checks and `signoff` with `--record`. A stage is rebuilt when the
-content of its scripts or inputs changes.
+own checks and `signoff` with `--record`. Run 17, the release run of
+1.1, took 6 minutes to placement, 8 for the clock tree, 62 for routing
+(39.9 of them in detailed routing), 2 for the ECO repair, 45 for its
+route from the guides and extraction, 1 for the ECO's threshold-voltage
+session, 1 to the GDS, and about an hour for the views, the own checks,
+`signoff` with the release bars and the shift workload, 3 hours and 5
+minutes in all. A stage is rebuilt when the content of its scripts or
+inputs changes.
